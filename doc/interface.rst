@@ -1,0 +1,472 @@
+=====================================================
+Ishigaki-CAB Coherent Bridge: Interface Specification
+=====================================================
+
+1. Overview
+===========
+
+Ishigaki-CAB is an AXI4 slave that turns fabric reads and writes of host
+memory into CXL.cache requests, holds every line in flight in a request
+tracker, and answers the host's snoops for those lines. This document
+specifies everything that is seen at the block's ports and registers. The
+structure behind it is given in the Ishigaki-CAB Design Plan.
+
+All ports except the APB group are synchronous to ``clk``. The APB group is
+synchronous to ``pclk``. The block has one line size of 64 bytes, and a line
+address is byte address bits 51:6.
+
+2. Ports
+========
+
+2.1 Clocks, resets and test
+---------------------------
+
+The table lists the clock, reset and test pins, all on the west edge.
+
+===================  ===  =====  ==========================================
+Port                 Dir  Width  Function
+===================  ===  =====  ==========================================
+``clk``              in   1      core clock, 1.2 GHz
+``rst_n``            in   1      core reset, active low, asynchronous assert
+``pclk``             in   1      APB clock, 100 MHz, asynchronous to clk
+``presetn``          in   1      APB reset, active low, asynchronous assert
+``test_mode``        in   1      1 in scan shift: APB flops clocked by clk
+``test_scan_en``     in   1      scan enable
+``test_scan_in``     in   12     scan chain inputs
+``test_scan_out``    out  12     scan chain outputs
+``test_mbist_en``    in   1      1 holds every memory collar on the BIST side
+``test_mbist_start`` in   1      rising edge starts the memory BIST
+``test_mbist_done``  out  1      BIST run complete
+``test_mbist_fail``  out  1      some macro failed in the last run
+===================  ===  =====  ==========================================
+
+2.2 AXI4 slave
+--------------
+
+The AXI port follows AMBA AXI4 with the widths below. AWREGION, ARREGION
+and user signals are not present. All pins are on the north edge.
+
+=====================================  ===  =====  ===============================
+Port                                   Dir  Width  Note
+=====================================  ===  =====  ===============================
+``axi_awvalid``, ``axi_arvalid``       in   1
+``axi_awready``, ``axi_arready``       out  1
+``axi_awid``, ``axi_arid``             in   6
+``axi_awaddr``, ``axi_araddr``         in   52     bits 5:0 ignored
+``axi_awlen``, ``axi_arlen``           in   8
+``axi_awsize``, ``axi_arsize``         in   3      6 is the only size served
+``axi_awburst``, ``axi_arburst``       in   2      INCR is the only burst served
+``axi_awlock``, ``axi_arlock``         in   1      served as a normal access
+``axi_awcache``, ``axi_arcache``       in   4      not used
+``axi_awprot``, ``axi_arprot``         in   3      not used
+``axi_awqos``, ``axi_arqos``           in   4      not used
+``axi_wvalid``                         in   1
+``axi_wready``                         out  1
+``axi_wdata``                          in   512
+``axi_wstrb``                          in   64
+``axi_wlast``                          in   1      not used, beats counted from AWLEN
+``axi_bvalid``                         out  1
+``axi_bready``                         in   1
+``axi_bid``                            out  6
+``axi_bresp``                          out  2      OKAY or SLVERR
+``axi_rvalid``                         out  1
+``axi_rready``                         in   1
+``axi_rid``                            out  6
+``axi_rdata``                          out  512
+``axi_rresp``                          out  2      OKAY or SLVERR
+``axi_rlast``                          out  1
+=====================================  ===  =====  ===============================
+
+2.3 CXL.cache
+-------------
+
+The six channels carry only the fields that the block uses. Every channel
+has a valid and no ready. All pins are on the south edge.
+
+========================  ===  =====  ============================================
+Port                      Dir  Width  Field
+========================  ===  =====  ============================================
+``d2h_req_valid``         out  1
+``d2h_req_opcode``        out  5      section 4.1
+``d2h_req_cqid``          out  7      tracker entry
+``d2h_req_addr``          out  46     line address, bits 51:6
+``d2h_req_crd_rtn``       in   1      one D2H Req credit returned per cycle at 1
+``d2h_rsp_valid``         out  1
+``d2h_rsp_opcode``        out  5      section 4.3
+``d2h_rsp_uqid``          out  12     the snoop's UQID
+``d2h_rsp_crd_rtn``       in   1
+``d2h_data_valid``        out  1
+``d2h_data_uqid``         out  12     pull's or snoop's UQID
+``d2h_data_bogus``        out  1      data not valid, to be dropped by the host
+``d2h_data_poison``       out  1
+``d2h_data_data``         out  512
+``d2h_data_crd_rtn``      in   1
+``h2d_req_valid``         in   1
+``h2d_req_opcode``        in   3      SnpData, SnpInv, SnpCur
+``h2d_req_addr``          in   46     line address, bits 51:6
+``h2d_req_uqid``          in   12
+``h2d_req_crd_rtn``       out  1      one H2D Req buffer returned per cycle at 1
+``h2d_rsp_valid``         in   1
+``h2d_rsp_opcode``        in   4      section 4.2
+``h2d_rsp_rspdata``       in   12     GO state (bits 3:0) or pull UQID
+``h2d_rsp_cqid``          in   7
+``h2d_rsp_crd_rtn``       out  1
+``h2d_data_valid``        in   1
+``h2d_data_cqid``         in   7
+``h2d_data_goerr``        in   1
+``h2d_data_poison``       in   1
+``h2d_data_data``         in   512
+``h2d_data_crd_rtn``      out  1
+========================  ===  =====  ============================================
+
+2.4 APB4 slave
+--------------
+
+The APB port is an APB4 slave with wait states. All pins are on the west
+edge.
+
+==================  ===  =====  =====================================
+Port                Dir  Width  Note
+==================  ===  =====  =====================================
+``apb_psel``        in   1
+``apb_penable``     in   1
+``apb_pwrite``      in   1
+``apb_paddr``       in   12     register map in section 6
+``apb_pwdata``      in   32
+``apb_pstrb``       in   4      byte strobes of a write
+``apb_pprot``       in   3      not used
+``apb_pready``      out  1
+``apb_prdata``      out  32
+``apb_pslverr``     out  1
+==================  ===  =====  =====================================
+
+2.5 Port timing
+---------------
+
+Every input is modelled as driven by a ``BUFx2_ASAP7_75t_R`` and every output
+as loaded with 5 fF, which is an ordinary buffer of the library and a short
+wire with a few gate inputs. The external delays are given in the table,
+counted from the mean clock arrival at the block's registers.
+
+==============================  ======  ===================================
+Group                           Clock   Input and output delay
+==============================  ======  ===================================
+``axi_*``                       clk     375 ps
+``h2d_*``, ``d2h_*``            clk     540 ps
+``apb_*``                       pclk    5 ns
+``test_mbist_start``,           clk     375 ps
+``test_mbist_done``,
+``test_mbist_fail``
+``test_scan_in``,               clk     5 ns in scan shift (10 ns period)
+``test_scan_out``
+==============================  ======  ===================================
+
+``rst_n``, ``presetn`` and ``test_mode``, ``test_scan_en`` and
+``test_mbist_en`` are not timed against a clock edge. The resets are
+asynchronous and the test pins are static within a mode.
+
+3. AXI Behaviour
+================
+
+3.1 Bursts and lines
+--------------------
+
+An INCR burst with AxSIZE = 6 is served. Each beat is one line, and beat k
+of a burst is the line at AxADDR[51:6] + k. The lines of a burst are issued
+to the host in beat order. Address bits 5:0 are ignored.
+
+A write line whose 64 strobes are all set is a full-line write. It is sent as
+ItoMWr and its data follows the host's GO_WritePull. Any other write line,
+including one with no strobe set, is a partial write. The block reads the
+line with RdOwn, merges the host's bytes under the inverted strobes, and
+writes the line back with DirtyEvict. A read line is sent as RdCurr, unless
+it is served from a write line held in the block (section 5.5).
+
+3.2 Responses
+-------------
+
+R beats and B responses of one ID are returned in the order of acceptance of
+their bursts, as AXI4 requires. Responses of different IDs can come in any
+order, and R beats of different IDs can interleave at any beat. A read burst
+and a write burst are not ordered with respect to each other, whatever their
+IDs.
+
+B is sent for a write burst when every line of it has its GO and, for a
+partial write, its merge. BRESP is SLVERR when any line of the burst met an
+error (section 4.4), else OKAY. RRESP is given per beat in the same way.
+EXOKAY is never returned, so an exclusive access (AxLOCK = 1) is served as a
+normal access and reported as a failed exclusive.
+
+3.3 Unsupported bursts
+----------------------
+
+A burst is unsupported when AxBURST is not INCR, AxSIZE is not 6, or
+AxADDR[11:6] + AxLEN exceeds 63, so that it would cross a 4 KB boundary. An
+unsupported burst is accepted and answered in its ID order with no host
+traffic. A read gets AxLEN + 1 beats of zero data with RRESP = SLVERR. A
+write's AxLEN + 1 beats are taken and dropped, and then one B with SLVERR is
+sent. ERROR.UNSUPPORTED is set.
+
+3.4 Acceptance
+--------------
+
+The block accepts an AR burst only when it can reserve a read order-queue
+word and AxLEN + 1 ROB slots, and an AW burst only when it can reserve a
+write order-queue word. Up to 128 read bursts, 128 write bursts and 256 read
+lines can be outstanding. W beats are accepted into a skid buffer
+independently of AW. A read burst that waits for ROB slots never stops write
+lines, and a write line that waits for its W beat never stops read lines, so
+the R channel can be held by the master without stopping writes. While
+CONTROL.DRAIN is set, or while the memory BIST runs, no AW or AR is
+accepted, and accepted bursts complete.
+
+4. CXL.cache Behaviour
+======================
+
+4.1 Requests
+------------
+
+The block sends the D2H Req opcodes below. The CQID of a request is the
+tracker entry of its line. A CQID has at most one request outstanding, and is
+not reused until no host message can still name it.
+
+==============  =======  =================================================
+Opcode          Code     Sent for
+==============  =======  =================================================
+RdCurr          00001    a read line
+RdOwn           00010    a partial write line, and its reissue
+ItoMWr          00110    a full-line write
+DirtyEvict      01010    a merged partial write line
+==============  =======  =================================================
+
+4.2 Host responses and data
+---------------------------
+
+The block takes the H2D Rsp opcodes below. The GO state is in RspData bits
+3:0. For the pull opcodes, RspData is the UQID that the D2H Data must carry.
+
+=====================  =======  ==============================================
+Opcode                 Code     Meaning for the block
+=====================  =======  ==============================================
+GO                     0100     GO state for a RdOwn: E (0010) or M (0110)
+                                grants the line; Error (0100), I (0011) or
+                                S (0001) is an error
+GO_WritePull           0101     send the line (ItoMWr or DirtyEvict)
+GO_WritePull_Drop      1000     as GO_WritePull
+GO_ERR_WritePull       1111     as GO_WritePull, and the line is an error
+WritePull              0001     as GO_WritePull
+=====================  =======  ==============================================
+
+H2D Data carries the line for a RdCurr or RdOwn. Its GO-Err bit makes the
+line an error, and its Poison bit poisons the line. For a RdOwn, GO and data
+can arrive in either order, and the outcome is the same.
+
+4.3 Snoops
+----------
+
+The block answers every SnpInv, SnpData and SnpCur with one D2H Rsp. With no
+contention the answer leaves four cycles after the snoop reaches the pins,
+and it always leaves within six cycles unless it waits for data of a GO-M
+(below) or for a D2H Rsp credit. The answer depends on the state of the
+line's entry.
+
+=====================================  =========================  =============
+Line state in the block                SnpInv, SnpData            SnpCur
+=====================================  =========================  =============
+no entry, read, full-line write,       RspIHitI (00100)           RspIHitI
+partial write not yet granted, or
+taken by an earlier snoop
+partial write granted GO-E, data       RspIHitSE (00101)          RspVHitV
+not yet merged                                                    (00110)
+partial write granted GO-M, data       waits for the data, then   as modified
+not yet merged                         as modified
+modified (granted and merged)          RspIFwdM (01111) and data  RspVFwdV
+                                                                  (10110) and
+                                                                  data
+=====================================  =========================  =============
+
+Forwarded data is sent on D2H Data with the snoop's UQID, with Poison when
+the line is poisoned, after the D2H Rsp. After RspIHitSE the line is
+dropped. The block waits for the RdOwn's data if it is still owed, discards
+it, and then sends RdOwn again under the same CQID. After RspIFwdM the
+line's DirtyEvict is cancelled if it has not been sent, and if it has been
+sent its GO_WritePull is answered with Bogus data. After RspVFwdV the line
+stays modified, and its DirtyEvict is sent or answered with valid data as if
+no snoop had come.
+
+4.4 Errors and poison
+---------------------
+
+A line is an error when it receives GO with an error state, GO_ERR_WritePull,
+or data with GO-Err. Its read beat or its burst's B gets SLVERR, and
+ERROR.GO_ERROR is set. A partial write that is an error is not merged and
+sends no DirtyEvict, and its entry retires once its data has arrived. Data
+with Poison gives a read beat SLVERR and sets ERROR.POISON. For a partial
+write the poisoned line is merged, its B gets SLVERR, and every write-back or
+forward of the line carries Poison.
+
+4.5 Credits
+-----------
+
+Each direction keeps its own buffers, and the sender holds credits for them.
+
+* The block sends a D2H message only while it holds a credit of that
+  channel. It counts one credit for each cycle in which ``d2h_*_crd_rtn`` is
+  1, from its first cycle out of reset. It starts with none.
+* The block has 8 buffers on each H2D channel. From 16 cycles after its own
+  reset release it returns its 8 credits of each channel, one a cycle, and it
+  then returns one credit for each message that it has consumed. The host
+  must never send an H2D message without a credit.
+* The link layer must likewise start to return its D2H credits a fixed
+  number of cycles after its release, more than the largest skew between the
+  two releases. A return that arrives while the block is in reset is lost.
+
+4.6 Host rules
+--------------
+
+The block relies on the host to follow these CXL.cache rules. A violation is
+outside this specification.
+
+* At most one snoop to a line is in flight to the block.
+* No GO or WritePull for a line is sent while a snoop to that line is
+  unanswered.
+* A snoop does not pass an earlier GO to the same line.
+* H2D messages name only CQIDs that have a request outstanding.
+
+5. Requests That Meet
+=====================
+
+5.1 Same line
+-------------
+
+The block holds at most one entry per line. A new line request whose line
+matches an entry, or the line allocated one cycle earlier, waits until that
+entry retires, and every later line request waits behind it. Lines are
+issued in an order that keeps each direction's acceptance order, so two
+writes to one line reach the host in the order of their AW acceptance, and
+the later write's bytes win. Two reads of one line return the same data
+unless the host changes the line between them. Between a read and a write of
+one line the order is the order of issue, which AXI leaves free, except as
+in section 5.5.
+
+5.2 Snoop and request
+---------------------
+
+A snoop and a new request to one line in the same cycles are ordered by the
+tracker: a snoop whose search precedes the entry's allocation answers
+RspIHitI, which is true because the request has not reached the host. The
+outcome of a snoop that finds the entry is given in section 4.3.
+
+5.3 Reissue
+-----------
+
+A partial write that lost its line to RspIHitSE is reissued under the same
+CQID. Its B is held until the reissued line is merged, so the order of B
+per ID is kept. Each merge counts once toward B.
+
+5.4 Credits and order on the channels
+-------------------------------------
+
+When several entries wait for a D2H Req credit, the order between them is
+free. For one entry, a forward's D2H Data is sent before its pull's D2H Data.
+
+5.5 Reads served from the block
+-------------------------------
+
+A read line that matches a write line held in the block is served from the
+merge buffer, with no host request, when that write line is a full-line
+write, or a partial write that is merged, owned and not taken by a snoop.
+The read returns the write's line, with the host's bytes merged for a
+partial write, and with SLVERR if the line is poisoned. A read that matches
+a write line in any other state waits until the write's entry retires, and
+then sends RdCurr.
+
+6. Registers
+============
+
+The registers are 32 bits wide at word addresses on APB. An access to an
+unmapped address, or with ``apb_paddr[1:0]`` not zero, completes with
+PSLVERR and reads 0. A write changes only the bytes whose strobe is set.
+Every access takes several ``pclk`` cycles, because it crosses to the core
+clock. While the core domain is in reset, every access completes with
+PSLVERR and reads 0.
+
+======  ============  ======  ===========================================
+Offset  Name          Access  Fields
+======  ============  ======  ===========================================
+0x000   ID            RO      0x1CAB0100
+0x004   CONTROL       RW      [0] DRAIN: stop accepting AW and AR
+0x008   STATUS        RO      [0] IDLE, [1] BIST_BUSY, [2] BIST_DONE,
+                              [3] BIST_FAIL
+0x00C   ERROR         W1C     [0] GO_ERROR, [1] POISON, [2] UNSUPPORTED
+0x010   BIST_CONTROL  WO      [0] START: write 1 to start a BIST run
+0x014   BIST_RESULT   RO      [28:0] fail flag of each macro
+0x018   BIST_CYCLES   RO      [15:0] cycles of the last BIST run
+0x01C   BIST_INJECT   RW      [4:0] MACRO, [8] ENABLE
+======  ============  ======  ===========================================
+
+STATUS.IDLE is 1 when DRAIN is set, no burst is outstanding or held in the
+front end, the tracker is empty, no snoop, forward or pull is pending, and
+every H2D credit has been returned. A core reset is then clean for the host.
+The memory BIST and its result bits are described in the Ishigaki-CAB Memory
+BIST Programming Note.
+
+7. Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Each reset must be held for at least 40 ns
+(four ``pclk`` periods) with both clocks running.
+
+7.1 Core reset
+--------------
+
+While ``rst_n`` is low, every ready, valid and credit-return output of the
+AXI and CXL.cache ports is 0 from the moment the reset is asserted, so no
+transfer is accepted or offered at any edge during reset. All lines in
+flight are lost, so a core reset while STATUS.IDLE is 0 is fatal to
+coherence for the host. ``rst_n`` must also reset the link layer's CXL.cache
+credit and message state. After release, the block counts D2H credit returns
+from its first cycle out of reset and returns its H2D credits from 16 cycles
+after release. The register file is in the core domain and returns to its
+reset values. An AXI transfer offered in the first cycle after release is
+accepted as soon as the block has the resources, which it has at once.
+
+7.2 APB reset
+-------------
+
+While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are 0. An APB
+access in progress when ``presetn`` falls is abandoned, and the core domain
+is not disturbed. The crossing restarts cleanly after either reset alone.
+
+8. Test
+=======
+
+8.1 Modes
+---------
+
+The block has three modes, set by static test pins.
+
+=======  ===========  ==============  ===============  =========================
+Mode     test_mode    test_scan_en    test_mbist_en    Clocks
+=======  ===========  ==============  ===============  =========================
+func     0            0               0                clk 833 ps, pclk 10 ns
+bist     0            0               1                clk 833 ps, pclk 10 ns
+shift    1            1               any              clk 10 ns, APB flops on clk
+=======  ===========  ==============  ===============  =========================
+
+8.2 Scan
+--------
+
+The block has 12 scan chains of equal length within 5%, from
+``test_scan_in[i]`` to ``test_scan_out[i]``, shifted on ``clk``. In shift
+mode the APB-domain flops are clocked by ``clk`` through the test clock mux.
+
+8.3 Memory BIST
+---------------
+
+A BIST run is started by writing BIST_CONTROL.START or by a rising edge of
+``test_mbist_start``. A start is ignored while a run is in progress or while
+lines are in flight. ``test_mbist_done`` rises when the run completes and
+stays 1 until the next start or reset. ``test_mbist_fail`` is 1 while done is
+1 if any macro failed.

@@ -1,0 +1,405 @@
+=============================================
+Ishigaki-CAB Coherent Bridge: Design Plan
+=============================================
+
+1. Design
+=========
+
+Ishigaki-CAB connects one AXI4 slave port from the fabric to the six
+CXL.cache channels of one CXL x16 port. Fabric masters read and write host
+memory through it, and the block keeps those accesses coherent with the
+host's caches. It is hardened once as the level ``ishigaki_cab`` in ASAP7 and
+placed twice in the CXL hard tile, once behind each port. The second copy may
+be mirrored about the vertical axis, so every view is valid in R0 and MY.
+
+The block runs on the core clock ``clk`` at 1.2 GHz (833 ps). The APB
+interface runs on ``pclk`` at 100 MHz, asynchronous to ``clk``. The ports,
+messages and registers are specified in the Ishigaki-CAB Interface
+Specification. This document gives the structure, the pipeline, the
+floorplan, the clocking and the derivation of the main sizes.
+
+1.1 Sizes
+---------
+
+The main sizes are fixed by the line size and the host round trip. They are
+collected in ``cab_pkg``.
+
+=========================  ========  =====================================
+Item                       Value     Reason
+=========================  ========  =====================================
+Line                       64 bytes  one AXI beat of 512 bits (AxSIZE = 6)
+Tracker entries (E)        128       lines in flight, CQID is the entry
+Merge-buffer slots         128       one per write line in flight
+ROB slots                  256       two banks of 128, slot bit 0 is bank
+Order-queue words          128       outstanding bursts per direction
+AXI IDs                    64        6-bit ID
+H2D buffers per channel    8         credits advertised to the link layer
+=========================  ========  =====================================
+
+The descriptor memory holds 128 words indexed by CQID, so E is at most 128.
+A read lives for about 96 host cycles plus 12 internal cycles, so one line a
+cycle needs E of at least 108. The throughput figures are derived in
+section 7.
+
+2. Units
+========
+
+The block contains the units below. Each is one module, and the instance
+names are used by the layout scripts.
+
+=====================  ================  ==========================================
+Unit                   Instance          Function
+=====================  ================  ==========================================
+AXI front end          ``u_axi_front``   port registers, AW and AR queues, W skid
+                                         buffer, resource reservation, burst split,
+                                         line arbitration, AXI write into the merge
+                                         buffer
+Request tracker        ``u_tracker``     E entries with line address and state,
+                                         request and snoop search, allocation,
+                                         entry state machine, retirement
+Snoop unit             ``u_snoop``       H2D Req queue, snoop pipeline, decision,
+                                         D2H Rsp, deferred snoops
+Host transmit          ``u_host_tx``     D2H Req and Data selection, D2H credits,
+                                         merge-buffer read port, merge-buffer copy
+Host receive           ``u_host_rx``     H2D Rsp and Data pipelines, descriptor
+                                         copies, host-data merge, ROB write, H2D
+                                         credit returns
+Data lanes             ``u_lanes``       eight 64-bit lanes, each with its ROB bank
+                                         0 and 1 and merge-buffer macros, and the
+                                         byte-valid mask macro
+Read order             ``u_read_order``  read order queue, ROB ring, ready bits,
+                                         R return by ID
+Write order            ``u_write_order`` write order queue, completion counts,
+                                         B return by ID
+APB interface          ``u_apb``         APB4 slave on ``pclk`` and the crossing to
+                                         the core clock
+Register file          ``u_regs``        control and status registers on ``clk``
+Memory BIST            ``u_bist``        March C- controller, broadcast to the
+                                         collars
+=====================  ================  ==========================================
+
+Every macro sits behind one ``cab_sram`` wrapper that holds its BIST collar.
+Clock gates, synchronizers, the reset synchronizer and the test clock mux
+sit behind the wrappers ``cab_clock_gate``, ``cab_sync``, ``cab_reset_sync``
+and ``cab_clock_mux``.
+
+3. Request Path
+===============
+
+3.1 Acceptance and reservation
+------------------------------
+
+A burst is accepted on AW or AR only when every resource that its lines will
+need, other than a tracker entry, is reserved at acceptance. An AR burst is
+accepted when the read order queue has a free word and the ROB ring has
+AxLEN + 1 free slots, which are reserved as one run of the ring. An AW burst
+is accepted when the write order queue has a free word. A write line enters
+arbitration only when its W beat is in the skid buffer and a merge-buffer
+slot is free. With these rules a line that waits never holds a resource that
+the other direction needs, so a master that holds RREADY low until its writes
+are accepted cannot deadlock the bridge.
+
+Unsupported bursts (FIXED, WRAP, AxSIZE other than 6, or a burst that crosses
+a 4 KB boundary) take an order-queue word and no other resource. Their W
+beats are taken and dropped, and they are answered with SLVERR in ID order,
+with no host traffic.
+
+3.2 Line arbitration
+--------------------
+
+Each cycle the front end issues at most one line. A read line is always
+ready, because its ROB slot was reserved at acceptance. A write line is
+ready when its W beat and a merge-buffer slot are present and the
+merge-buffer write port is free of host-data merges in that cycle. When both
+directions are ready they alternate. A write line writes its data into the
+merge buffer under its strobes, and its strobes into the mask memory, in the
+cycle that it is issued, so its data is in place before any later stage can
+read it. A line whose 64 strobes are all set is a full-line write, and any
+other write line is a partial write.
+
+3.3 Pipeline
+------------
+
+A line passes the stages below, one cycle each. Stage names are used in the
+RTL.
+
+=======  ===================  ===============================================
+Stage    Name                 Action
+=======  ===================  ===============================================
+R0       port register        AXI AW, AR and W port registers
+R1       split                burst split, reservation, arbitration
+R2       issue                line issued, AXI write into the merge buffer
+R3       transport            register stage from the north to the tracker
+R4       search               line compared with every valid entry and with
+                              the line in R5
+R5       allocate             entry allocated, or the path stalls
+R6       D2H Req              request selected and registered at the pins
+=======  ===================  ===============================================
+
+The search in R4 produces a 128-bit match vector, which R5 keeps. A match on
+the line in R5 that allocates in the same cycle sets the bit of the entry
+that it allocates. While R5 holds a match it stalls, and every retirement
+clears its bit in the kept vector, so the line allocates in the cycle after
+the matching entry has retired. A stall in R5 holds R3 and R4 and stops
+issue in R2.
+
+A read whose match is a write entry holding a complete line that no snoop
+has taken is served from the merge buffer (section 4.5). It takes no entry
+and makes no host request.
+
+3.4 Allocation
+--------------
+
+R5 takes the lowest free entry. The entry's address, kind and merge-buffer
+slot are written to its flip-flops, and the descriptor is written to both
+descriptor copies at the CQID. The D2H request is marked pending. An entry
+that retires is not free for allocation until three cycles later, so a snoop
+that matched it before it retired can never see a new line in it.
+
+The descriptor word holds the fields below. Unused bits are written as 0.
+
+=========  =====  ================================================
+Field      Bits   Content
+=========  =====  ================================================
+kind       1:0    read, full-line write or partial write
+slot       9:2    ROB slot (read) or merge-buffer slot (write)
+burst      16:10  order-queue word of the burst
+id         22:17  AXI ID
+=========  =====  ================================================
+
+4. Entry State and Host Events
+==============================
+
+4.1 Entry fields
+----------------
+
+Each entry holds the fields below in flip-flops.
+
+==============  =====  =====================================================
+Field           Bits   Meaning
+==============  =====  =====================================================
+valid           1      entry in use
+line            46     line address (bits 51:6)
+kind            2      read, full-line write, partial write
+slot            7      merge-buffer slot (writes)
+req_pending     1      a D2H request is waiting to be sent
+owned           1      GO-E or GO-M has been received for the current RdOwn
+granted_m       1      that GO was GO-M
+data_owed       1      the RdOwn's data has not arrived
+merged          1      host data merged into the line
+modified        1      owned and merged, so the block holds the only copy
+evict_sent      1      DirtyEvict sent, GO_WritePull awaited
+taken           1      a SnpInv or SnpData took the line away
+discard         1      the data still owed belongs to a dropped RdOwn
+pull_pending    1      GO_WritePull received, D2H Data to send
+pull_uqid       12     UQID for that D2H Data
+fwd_pending     1      snoop forward data to send
+snoop_deferred  1      a snoop waits for the data of a GO-M
+snoop_opcode    2      opcode of the deferred snoop
+snoop_uqid      12     UQID of the forwarded or deferred snoop
+poison          1      the line's data came with Poison
+error           1      GO-Err on this line
+copies          3      merge-buffer copies still to read the slot
+==============  =====  =====================================================
+
+4.2 Host receive pipelines
+--------------------------
+
+H2D Rsp and H2D Data have no ready, so both pipelines have a fixed latency
+and never stall.
+
+=======  ==================================================================
+Stage    H2D Rsp pipeline
+=======  ==================================================================
+P0       port register
+P1       descriptor read (the H2D Rsp copy), addressed by CQID
+P2       descriptor registered, event to the tracker
+=======  ==================================================================
+
+=======  ==================================================================
+Stage    H2D Data pipeline
+=======  ==================================================================
+D0       port register
+D1       descriptor read (the H2D Data copy), addressed by CQID
+D2       descriptor registered, mask read for partial writes
+D3       mask registered
+D4       ROB write (read) or merge-buffer write under the inverted mask
+         (partial write), event to the tracker
+=======  ==================================================================
+
+The memory write and the tracker event fall in the same cycle, so any unit
+that sees the new state reads the new data. The merge in D4 is enabled only
+when the entry's discard flag is clear in that cycle.
+
+4.3 Events
+----------
+
+Every event names its entry by CQID. The table gives the effect.
+
+=========================  ==============================================
+Event                      Effect
+=========================  ==============================================
+D2H Req sent               req_pending cleared; RdOwn sets data_owed;
+                           DirtyEvict sets evict_sent
+GO-E or GO-M (RdOwn)       owned set, granted_m from the state
+GO-Err or GO-I, GO-S       error set, owned stays clear
+(RdOwn)
+Data (read)                written to the ROB, ready bit set, entry retires
+Data (partial, discard)    dropped; discard, taken, data_owed cleared;
+                           RdOwn pending again
+Data (partial)             merged, data_owed cleared, poison from the data
+GO_WritePull (full)        pull_pending, pull_uqid, B completion counted
+GO_WritePull (evict)       pull_pending, pull_uqid
+GO_ERR_WritePull           as GO_WritePull, with error set
+D2H Data sent (pull)       pull_pending cleared; entry retires when
+                           fwd_pending and copies are clear
+D2H Data sent (forward)    fwd_pending cleared; a taken line whose
+                           DirtyEvict was never sent retires
+=========================  ==============================================
+
+A partial write becomes modified in the cycle that it is both owned and
+merged. In that cycle its B completion is counted and a DirtyEvict is marked
+pending. Data that arrives before the GO is merged at once, and the line is
+not owned until the GO arrives. Several events can name one entry in one
+cycle, and the entry's next state applies all of them. An entry retires when
+no host message can still name its CQID and nothing is pending on it: a read
+when its data is written, a full-line write when its pull data is sent, and a
+partial write when its pull data is sent, when a snoop took it before its
+DirtyEvict was sent and the forward is sent, or when it has error set and no
+data owed. fwd_pending and a non-zero copies count hold an entry. A partial write with error set and no data owed retires with its B
+completion counted as an error, and sends no DirtyEvict. GO_WritePull_Drop
+is treated as GO_WritePull.
+
+4.4 Snoop decision
+------------------
+
+The snoop pipeline has the stages below.
+
+=======  ==================================================================
+Stage    Snoop pipeline
+=======  ==================================================================
+S0       H2D Req port register, then the snoop queue when S1 is held
+S1       search of every valid entry, 128-bit match vector registered
+S2       matched entry's state selected and registered
+S3       decision from the entry's state at the start of the cycle
+S4       D2H Rsp register at the pins
+=======  ==================================================================
+
+A snoop that meets no contention is answered four cycles after it reaches
+the pins. S3 holds for one cycle when a host event (section 4.2) or a D2H
+request selection names the same entry in the same cycle, or when no D2H
+Rsp credit is available. Retirements clear bits of the match vector in S2
+and S3 as in the request path.
+
+The decision table below covers every state. After the decision the entry is
+updated in the same cycle.
+
+============================  ===================  ===============  =========================================
+Entry state                   SnpInv, SnpData      SnpCur           Entry after
+============================  ===================  ===============  =========================================
+no match, read, full write,   RspIHitI             RspIHitI         unchanged
+RdOwn not yet owned, taken
+owned GO-E, not merged        RspIHitSE            RspVHitV         SnpInv/SnpData: owned cleared, taken
+                                                                    and discard set
+owned GO-M, not merged        deferred             deferred         snoop_deferred, answered when merged
+modified, DirtyEvict not      RspIFwdM, forward    RspVFwdV,        SnpInv/SnpData: taken, DirtyEvict
+sent                                               forward          cancelled; SnpCur: unchanged
+modified, DirtyEvict sent     RspIFwdM, forward    RspVFwdV,        SnpInv/SnpData: taken, GO_WritePull
+                                                   forward          answered with Bogus data
+============================  ===================  ===============  =========================================
+
+A forward sends the line from the merge buffer on D2H Data with the snoop's
+UQID, and with Poison when the entry's poison is set. A deferred snoop is
+replayed into S3 in the cycle after its line becomes modified, ahead of the
+snoop in S2, and is then decided as for a modified line.
+
+4.5 Merge-buffer copy
+---------------------
+
+A read that matches a complete write line is served by a copy. A line is
+complete when it is a full-line write, or a modified partial write that no
+snoop has taken. R5 increments the write entry's copies count and queues the
+copy (merge-buffer slot, ROB slot, poison). The copy reads the merge buffer
+when host transmit leaves the read port free, writes the ROB when host
+receive leaves the ROB write port free, and sets the ready bit. The copies
+count falls when the copy has read the slot. An entry with copies pending
+does not retire, so the slot is not reused under a pending copy. A read that
+matches a write line that is not complete stalls in R5.
+
+5. Host Transmit
+================
+
+Three sources share the D2H channels.
+
+============  ==============================================================
+Channel       Source and order
+============  ==============================================================
+D2H Req       entries with req_pending, lowest CQID first from a rotating
+              start; one a cycle while a credit is held
+D2H Rsp       the snoop pipeline only
+D2H Data      entries with fwd_pending first, then pull_pending; one a cycle
+              while a credit is held
+============  ==============================================================
+
+The D2H Req selector never picks the entry in snoop stage S3. D2H Data reads
+the merge buffer two cycles before the pins (selection, read, data register,
+port register). A pull for a taken line sends Bogus data. Each D2H channel has
+a credit counter, which counts returns from the first cycle out of reset and
+is decremented by every message sent.
+
+6. Data Lanes and Memories
+==========================
+
+The 512-bit data path is split into eight 64-bit lanes. Lane i holds data
+bits 64i+63 to 64i, its ROB bank 0 and bank 1 macros and its merge-buffer
+macro, so each lane's data runs straight from its north pins to its south
+pins. The mask macro holds the 64 strobes of each merge-buffer slot.
+
+============  =========================  =============================
+Port          User                       Priority
+============  =========================  =============================
+MB write      host merge (D4), AXI write host merge first
+MB read       D2H Data, copy             D2H Data first
+Mask write    AXI write                  only user
+Mask read     host merge (D2)            only user
+ROB write     host data (D4), copy       host data first
+ROB read      R return                   only user
+============  =========================  =============================
+
+Every macro output is registered in the next cycle beside the macro. The
+macro's read takes 218 ps, or 240 ps with the 10% derate of its typical-only
+view, which leaves 568 ps for the path from the register to the next stage.
+
+7. Ordering
+===========
+
+The read order queue holds one word per outstanding read burst (ID, first
+ROB slot, length, error). The write order queue holds one word per write
+burst (ID, line count, error). Each queue's next-burst links, each ID's head
+and tail, and each ID's head word are held in flip-flops, so a burst word is
+written once and read once and R or B can go every cycle for one ID.
+
+R returns the beats of an ID's head burst in order as their ready bits are
+set, and moves between IDs at any beat. A beat's ROB slot is freed when the
+beat is accepted. B is returned for an ID's head burst when its completion
+count equals its line count.
+
+8. Clocks, Resets and Test
+==========================
+
+To be completed with the floorplan.
+
+9. Floorplan
+============
+
+To be completed with the floorplan.
+
+10. Throughput
+==============
+
+Reads and full-line writes each take one round trip and one entry for about
+108 cycles, so the bridge returns one line a cycle while E is at least 108.
+A partial write takes two D2H requests, two merge-buffer writes and two round
+trips, about 208 cycles of entry life. For a share p of partial lines the
+rate is at most 1/(1+p) lines a cycle on D2H Req, and at most
+128/(108+100p) on the entries.
