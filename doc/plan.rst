@@ -387,7 +387,65 @@ count equals its line count.
 8. Clocks, Resets and Test
 ==========================
 
-To be completed with the floorplan.
+8.1 Clocks
+----------
+
+``clk`` enters on the west edge. A trunk of placed buffers carries it to the
+centre of the die, and the clock tree builder balances the leaves below the
+trunk. The macros' clock pins are left off the tree while it is built and
+are then joined to the register tree next to them, so that each macro is
+clocked with the registers that feed it and hold repair at its inputs stays
+small. Wide registers (the 512-bit lane stages and the tracker entries) are
+clocked through the ``cab_clock_gate`` wrapper, which holds the library's
+integrated clock gate with ``test_scan_en`` on its test enable. Port
+registers are enabled flip-flops on the ungated clock, so that their clock
+arrival stays within 30 ps of the mean and the port budgets hold.
+
+The APB interface runs on ``pclk``. In scan shift the test clock mux
+(``cab_clock_mux``, selected by ``test_mode``) clocks those flip-flops from
+``clk``, so that every flip-flop shifts on one clock.
+
+8.2 Resets
+----------
+
+Each reset is asserted asynchronously and released by a two-stage
+``cab_reset_sync`` in its own domain. Every other flip-flop uses the
+synchronized reset as a synchronous reset, so that every functional
+flip-flop can be a scan flip-flop. The synchronized core reset also gates
+every ready, valid and credit-return output of the AXI and CXL.cache ports,
+and the synchronized APB reset gates the APB outputs, so that no port is
+seen active at any edge while its domain is in reset.
+
+The APB crossing is a request and acknowledge toggle handshake with held
+data. Each domain also sees the other domain's reset through a synchronizer.
+While the core domain is in reset the APB side holds its request toggle low
+and completes every access with PSLVERR. While the APB domain is in reset the
+core side holds its acknowledge toggle low. The handshake therefore restarts
+cleanly after either reset alone.
+
+The minimum reset length is set by the slowest clock. A reset must be seen
+by its own synchronizer (two edges of its clock), must clear every
+synchronous flip-flop (one more edge), and must be seen by the other
+domain's synchronizer (two edges of that clock) so that the handshake
+toggles are cleared on both sides. With ``pclk`` at 10 ns this takes at most
+three ``pclk`` periods, and the specification asks for four (40 ns).
+
+8.3 Test
+--------
+
+The block has three modes. In ``func`` and ``bist`` the core clock runs at
+833 ps. In ``bist`` the collars are held on the BIST side by
+``test_mbist_en``, and the collar muxes are timed on the same paths as in
+``func``, with no exception. In ``shift`` the core clock runs at 10 ns, the
+APB flip-flops run on it, and ``test_scan_en`` selects the scan path.
+
+Every flip-flop except the reset synchronizers is replaced by a scan
+flip-flop after the floorplan, and the chains are stitched by placement
+after global placement into 12 chains of equal length within 5%. No chain
+ends on the first stage of a synchronizer. The memory BIST runs a March C-
+with solid and checkerboard backgrounds and a write-mask element on all 29
+macros in parallel, and is described in the Ishigaki-CAB Memory BIST
+Programming Note.
 
 9. Floorplan
 ============
