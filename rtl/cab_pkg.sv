@@ -97,15 +97,16 @@ package cab_pkg;
   // Memory BIST command, broadcast to every collar
   // ---------------------------------------------------------------------------
   typedef struct packed {
-    logic                  active;     // collar selects the BIST side
-    logic                  write;      // write the pattern at addr
-    logic                  read;       // read addr, compare two cycles later
-    logic                  compare;    // compare the word read two cycles before
-    logic                  clear;      // clear the fail flag
-    logic                  invert;     // data is the inverted background
-    logic                  checker;    // checkerboard background, else solid
-    logic                  half_mask;  // write only the odd bits
-    logic [MEM_ADDR_W-1:0] addr;
+    logic                   active;       // collar selects the BIST side
+    logic                   clear;        // clear the fail flag
+    logic                   write;        // write the pattern at addr
+    logic                   read;         // read addr, compared in the collar two cycles later
+    logic                   invert;       // pattern is the inverted background
+    logic                   checkerboard; // checkerboard background, else solid
+    logic                   stripe;       // odd bits of the pattern inverted as well
+    logic                   mask_odd;     // write enables of the odd bits
+    logic                   mask_even;    // write enables of the even bits
+    logic [MEM_ADDR_W-1:0]  addr;
   } bist_cmd_t;
 
 endpackage

@@ -1,0 +1,163 @@
+// ============================================================================
+// cab_sram.sv : 128x64 macro wrapper with BIST collar
+// ============================================================================
+
+module cab_sram
+  import cab_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_scan_en,
+
+  // ---------------------------------------------------------------------------
+  // BIST
+  // ---------------------------------------------------------------------------
+  input  bist_cmd_t             bist_cmd,
+  input  logic                  bist_inject,
+  output logic                  bist_fail,
+
+  // ---------------------------------------------------------------------------
+  // Functional read and write ports
+  // ---------------------------------------------------------------------------
+  input  logic                  read,
+  input  logic [MEM_ADDR_W-1:0] read_addr,
+  output logic [MEM_W-1:0]      read_data,
+  input  logic                  write,
+  input  logic [MEM_ADDR_W-1:0] write_addr,
+  input  logic [MEM_W-1:0]      write_data,
+  input  logic [MEM_W-1:0]      write_mask
+);
+
+  // ---------------------------------------------------------------------------
+  // Command stage
+  // ---------------------------------------------------------------------------
+  bist_cmd_t command;
+  logic      inject;
+
+  // The broadcast crosses the die, so it is registered beside the macro.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command <= '0;
+      inject  <= 1'b0;
+    end else begin
+      command <= bist_cmd;
+      inject  <= bist_inject;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test pattern
+  // ---------------------------------------------------------------------------
+  logic [MEM_W-1:0] odd_bits;
+  logic [MEM_W-1:0] pattern;
+  logic [MEM_W-1:0] pattern_mask;
+
+  assign odd_bits     = {(MEM_W / 2){2'b10}};
+  assign pattern      = ({MEM_W{command.checkerboard}} & (odd_bits ^ {MEM_W{command.addr[0]}}))
+                      ^ {MEM_W{command.invert}}
+                      ^ ({MEM_W{command.stripe}} & odd_bits);
+  assign pattern_mask = {(MEM_W / 2){command.mask_odd, command.mask_even}};
+
+  // ---------------------------------------------------------------------------
+  // Macro input mux
+  // ---------------------------------------------------------------------------
+  logic                  macro_read;
+  logic [MEM_ADDR_W-1:0] macro_read_addr;
+  logic                  macro_write;
+  logic [MEM_ADDR_W-1:0] macro_write_addr;
+  logic [MEM_W-1:0]      macro_write_data;
+  logic [MEM_W-1:0]      macro_write_mask;
+  logic [MEM_W-1:0]      macro_read_data;
+
+  assign macro_read       = command.active ? command.read : read;
+  assign macro_read_addr  = command.active ? command.addr : read_addr;
+  assign macro_write      = command.active ? command.write : write;
+  assign macro_write_addr = command.active ? command.addr : write_addr;
+  assign macro_write_data = command.active ? pattern : write_data;
+  assign macro_write_mask = command.active ? pattern_mask : write_mask;
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (macro_read),
+    .raddr_in  (macro_read_addr),
+    .rdata_out (macro_read_data),
+    .wen_in    (macro_write),
+    .waddr_in  (macro_write_addr),
+    .wdata_in  (macro_write_data),
+    .wmask_in  (macro_write_mask)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read data register
+  // ---------------------------------------------------------------------------
+  logic read_pending;
+  logic read_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= macro_read;
+    end
+  end
+
+  cab_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_read_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Expected data, aligned with the read data register
+  // ---------------------------------------------------------------------------
+  logic [1:0] check;
+  logic [1:0] check_invert;
+  logic [1:0] check_checkerboard;
+  logic [1:0] check_stripe;
+  logic [1:0] check_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check              <= '0;
+      check_invert       <= '0;
+      check_checkerboard <= '0;
+      check_stripe       <= '0;
+      check_row          <= '0;
+    end else begin
+      check              <= {check[0], command.active & command.read};
+      check_invert       <= {check_invert[0], command.invert};
+      check_checkerboard <= {check_checkerboard[0], command.checkerboard};
+      check_stripe       <= {check_stripe[0], command.stripe};
+      check_row          <= {check_row[0], command.addr[0]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Compare and sticky fail flag
+  // ---------------------------------------------------------------------------
+  logic [MEM_W-1:0] expected;
+  logic             mismatch;
+
+  // An injected fail inverts the expected word, so every compare fails.
+  assign expected = ({MEM_W{check_checkerboard[1]}} & (odd_bits ^ {MEM_W{check_row[1]}}))
+                  ^ {MEM_W{check_invert[1] ^ inject}}
+                  ^ ({MEM_W{check_stripe[1]}} & odd_bits);
+  assign mismatch = |(read_data ^ expected);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (command.clear) begin
+      bist_fail <= 1'b0;
+    end else if (check[1] && mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
