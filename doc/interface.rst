@@ -144,7 +144,7 @@ Port                Dir  Width  Note
 ---------------
 
 Every input is modelled as driven by a ``BUFx2_ASAP7_75t_R`` and every output
-as loaded with 5 fF, which is an ordinary buffer of the library and a short
+as loaded with 4 fF, which is an ordinary buffer of the library and a short
 wire with a few gate inputs. The external delays are given in the table,
 counted from the mean clock arrival at the block's registers.
 
@@ -267,8 +267,9 @@ can arrive in either order, and the outcome is the same.
 The block answers every SnpInv, SnpData and SnpCur with one D2H Rsp. With no
 contention the answer leaves four cycles after the snoop reaches the pins,
 and it always leaves within six cycles unless it waits for data of a GO-M
-(below) or for a D2H Rsp credit. The answer depends on the state of the
-line's entry.
+(below), for a D2H Rsp credit, or for the D2H Data of an earlier forward of
+the same line, or a replayed GO-M snoop goes ahead of it. The answer depends
+on the state of the line's entry.
 
 =====================================  =========================  =============
 Line state in the block                SnpInv, SnpData            SnpCur
@@ -368,14 +369,17 @@ per ID is kept. Each merge counts once toward B.
 -------------------------------------
 
 When several entries wait for a D2H Req credit, the order between them is
-free. For one entry, a forward's D2H Data is sent before its pull's D2H Data.
+free. For one entry whose forward and pull are both waiting, the forward's
+D2H Data is sent first. A pull whose data was already selected before the
+snoop's decision leaves first.
 
 5.5 Reads served from the block
 -------------------------------
 
 A read line that matches a write line held in the block is served from the
 merge buffer, with no host request, when that write line is a full-line
-write, or a partial write that is merged, owned and not taken by a snoop.
+write without an error, or a partial write that is merged, owned and not
+taken by a snoop.
 The read returns the write's line, with the host's bytes merged for a
 partial write, and with SLVERR if the line is poisoned. A read that matches
 a write line in any other state waits until the write's entry retires, and

@@ -129,7 +129,7 @@ Stage    Name                 Action
 R0       port register        AXI AW, AR and W port registers
 R1       split                burst split, reservation, arbitration
 R2       issue                line issued, AXI write into the merge buffer
-R3       transport            register stage from the north to the tracker
+R3       transport            two-place buffer from the north to the tracker
 R4       search               line compared with every valid entry and with
                               the line in R5
 R5       allocate             entry allocated, or the path stalls
@@ -141,7 +141,8 @@ the line in R5 that allocates in the same cycle sets the bit of the entry
 that it allocates. While R5 holds a match it stalls, and every retirement
 clears its bit in the kept vector, so the line allocates in the cycle after
 the matching entry has retired. A stall in R5 holds R3 and R4 and stops
-issue in R2.
+issue in R2. R3 has two places, so that the ready it returns to the front end
+comes straight from a register and lines still flow at one a cycle.
 
 A read whose match is a write entry holding a complete line that no snoop
 has taken is served from the merge buffer (section 4.5). It takes no entry
@@ -202,6 +203,13 @@ error           1      GO-Err on this line
 copies          3      merge-buffer copies still to read the slot
 ==============  =====  =====================================================
 
+The modified state is not stored. It is derived as owned and merged without
+error. A deferred snoop keeps one opcode bit (SnpCur or not), because SnpInv
+and SnpData are decided alike. Each entry also holds a few bookkeeping flags:
+a request in flight, a pull answered, a merge-buffer slot waiting to be
+returned, and two cooling flags that keep a retired CQID from reuse for
+three cycles.
+
 4.2 Host receive pipelines
 --------------------------
 
@@ -228,8 +236,10 @@ D4       ROB write (read) or merge-buffer write under the inverted mask
 =======  ==================================================================
 
 The memory write and the tracker event fall in the same cycle, so any unit
-that sees the new state reads the new data. The merge in D4 is enabled only
-when the entry's discard flag is clear in that cycle.
+that sees the new state reads the new data. The merge in D4 is made for every
+data message without GO-Err, discarded data included. A discarded merge is
+harmless, because the reissued RdOwn rewrites the same bytes before any unit
+can read the line, so the merge needs no lookup of the tracker.
 
 4.3 Events
 ----------
@@ -286,10 +296,16 @@ S4       D2H Rsp register at the pins
 =======  ==================================================================
 
 A snoop that meets no contention is answered four cycles after it reaches
-the pins. S3 holds for one cycle when a host event (section 4.2) or a D2H
-request selection names the same entry in the same cycle, or when no D2H
-Rsp credit is available. Retirements clear bits of the match vector in S2
-and S3 as in the request path.
+the pins. S1 searches straight from the S0 port register, or from the head
+of the 8-place snoop queue when S1 was held. S2 selects the matched entry's
+state as it will be after this cycle's host events, so that S3 decides on
+the exact state. S3 waits when a host event (the H2D Rsp event in P2, the
+H2D Data event in D4, or a D2H Data sent) names its entry in that cycle,
+when no D2H Rsp credit is held, or when it would forward while an earlier
+forward of the entry is still unsent, since both use the entry's one snoop
+UQID. A waiting S3 reads its entry again in the next cycle while S2 holds, so
+one wait costs two cycles and the answer leaves at six. Retirements clear
+bits of the match vector in S2 and S3 as in the request path.
 
 The decision table below covers every state. After the decision the entry is
 updated in the same cycle.
@@ -310,8 +326,8 @@ modified, DirtyEvict sent     RspIFwdM, forward    RspVFwdV,        SnpInv/SnpDa
 
 A forward sends the line from the merge buffer on D2H Data with the snoop's
 UQID, and with Poison when the entry's poison is set. A deferred snoop is
-replayed into S3 in the cycle after its line becomes modified, ahead of the
-snoop in S2, and is then decided as for a modified line.
+replayed into S2, ahead of S1, two cycles after its line becomes modified,
+one replay at a time, and is then decided as for a modified line.
 
 4.5 Merge-buffer copy
 ---------------------
@@ -319,9 +335,11 @@ snoop in S2, and is then decided as for a modified line.
 A read that matches a complete write line is served by a copy. A line is
 complete when it is a full-line write, or a modified partial write that no
 snoop has taken. R5 increments the write entry's copies count and queues the
-copy (merge-buffer slot, ROB slot, poison). The copy reads the merge buffer
-when host transmit leaves the read port free, writes the ROB when host
-receive leaves the ROB write port free, and sets the ready bit. The copies
+copy (merge-buffer slot, ROB slot, poison) in a four-place copy queue in
+host transmit. The copy reads the merge buffer when D2H Data leaves the read
+port free and the ROB write port will be free two cycles later, then writes
+the ROB and sets the ready bit. A line with its error flag set is not
+copied. The copies
 count falls when the copy has read the slot. An entry with copies pending
 does not retire, so the slot is not reused under a pending copy. A read that
 matches a write line that is not complete stalls in R5.
@@ -341,11 +359,26 @@ D2H Data      entries with fwd_pending first, then pull_pending; one a cycle
               while a credit is held
 ============  ==============================================================
 
-The D2H Req selector never picks the entry in snoop stage S3. D2H Data reads
-the merge buffer two cycles before the pins (selection, read, data register,
-port register). A pull for a taken line sends Bogus data. Each D2H channel has
-a credit counter, which counts returns from the first cycle out of reset and
-is decremented by every message sent.
+A D2H Req pick needs a credit and counts as sent. The line and opcode are
+selected in the next cycle, and the request reaches the pins two cycles
+after the pick. The rotating start is the CQID after the last one picked. A
+DirtyEvict picked in the cycle of a snoop decision on its entry leaves the
+entry in the DirtyEvict-sent state, which the decision answers the same way,
+so no mask between the two is needed.
+
+D2H Data takes five cycles from the pick to the pins: pick, UQID and slot
+selection, merge-buffer address, macro read, port register. An entry has at
+most one D2H Data in flight, and its pending flag clears when the data
+reaches the port register. Forwards go first, and pulls are picked from a
+rotating start. A pull for a taken line sends Bogus data, read from the
+entry's taken flag at selection. Each D2H channel has a credit counter, which
+counts returns from the first cycle out of reset and is decremented by every
+message sent.
+
+B completions are registered one cycle after P2 or D4. A full-line write
+completes at its GO_WritePull. A partial write completes when it becomes
+modified, counted by the pipeline that brings the second of GO and data, and
+by the H2D Rsp pipeline when both come in one cycle.
 
 6. Data Lanes and Memories
 ==========================
