@@ -132,4 +132,348 @@ module ishigaki_cab
   output logic                 test_mbist_fail
 );
 
+  // ===========================================================================
+  // Internal nets
+  // ===========================================================================
+
+  // Request path
+  logic [BURST_W-1:0]    req_burst;
+  logic [ID_W-1:0]       req_id;
+  logic [1:0]            req_kind;
+  logic [LINE_W-1:0]     req_line;
+  logic                  req_ready;
+  logic [ROB_SLOT_W-1:0] req_slot;
+  logic                  req_valid;
+
+  // Order queues
+  logic [ROB_SLOT_W-1:0] ar_first_slot;
+  logic [ROB_SLOT_W:0]   ar_free_slots;
+  logic                  ar_push;
+  logic [ID_W-1:0]       ar_push_id;
+  logic [7:0]            ar_push_len;
+  logic                  ar_push_unsupported;
+  logic [BURST_W-1:0]    ar_word;
+  logic                  ar_word_valid;
+  logic                  aw_push;
+  logic [ID_W-1:0]       aw_push_id;
+  logic [BEAT_W:0]       aw_push_lines;
+  logic                  aw_push_unsupported;
+  logic [BURST_W-1:0]    aw_word;
+  logic                  aw_word_valid;
+  logic                  read_idle;
+  logic [BURST_W-1:0]    w_drop_done_burst;
+  logic                  w_drop_done_valid;
+  logic                  write_idle;
+
+  // Completions
+  logic [MB_SLOT_W-1:0]  mb_free_slot;
+  logic                  mb_free_valid;
+  logic                  rd_done_error;
+  logic [ROB_SLOT_W-1:0] rd_done_slot;
+  logic                  rd_done_valid;
+  logic [BURST_W-1:0]    wr_done0_burst;
+  logic                  wr_done0_error;
+  logic                  wr_done0_valid;
+  logic [BURST_W-1:0]    wr_done1_burst;
+  logic                  wr_done1_error;
+  logic                  wr_done1_valid;
+
+  // Merge buffer and ROB
+  logic                  mask_read;
+  logic [STRB_W-1:0]     mask_read_data;
+  logic [MB_SLOT_W-1:0]  mask_read_slot;
+  logic [DATA_W-1:0]     mb_axi_data;
+  logic [MB_SLOT_W-1:0]  mb_axi_slot;
+  logic [STRB_W-1:0]     mb_axi_strb;
+  logic                  mb_axi_write;
+  logic [STRB_W-1:0]     mb_host_bytes;
+  logic [DATA_W-1:0]     mb_host_data;
+  logic [MB_SLOT_W-1:0]  mb_host_slot;
+  logic                  mb_host_write;
+  logic                  mb_host_write_next;
+  logic                  mb_read;
+  logic [DATA_W-1:0]     mb_read_data;
+  logic [MB_SLOT_W-1:0]  mb_read_slot;
+  logic                  rob_busy_later;
+  logic                  rob_read;
+  logic [DATA_W-1:0]     rob_read_data;
+  logic [ROB_SLOT_W-1:0] rob_read_slot;
+  logic                  rob_write;
+  logic [DATA_W-1:0]     rob_write_data;
+  logic [ROB_SLOT_W-1:0] rob_write_slot;
+
+  // Tracker and snoop unit
+  logic                  replay_ready;
+  logic                  replay_take;
+  logic                  s2_advance;
+  logic                  s3_current;
+  logic                  s3_defer;
+  logic                  s3_done;
+  logic                  s3_event;
+  logic                  s3_forward;
+  logic                  s3_refresh;
+  logic                  s3_replay;
+  logic                  s3_take_modified;
+  logic                  s3_take_owned;
+  logic [UQID_W-1:0]     s3_uqid;
+  logic                  snap_current;
+  logic                  snap_forward_pending;
+  logic                  snap_granted_m;
+  logic                  snap_modified;
+  logic                  snap_owned;
+  logic                  snap_relevant;
+  logic [UQID_W-1:0]     snap_uqid;
+  logic [LINE_W-1:0]     snoop_line;
+  logic                  snoop_quiet;
+  logic                  snoop_search;
+
+  // Tracker and host transmit
+  logic [CQID_W-1:0]     copy_cqid;
+  logic [ID_W-1:0]       copy_id;
+  logic                  copy_idle;
+  logic [MB_SLOT_W-1:0]  copy_mb_slot;
+  logic                  copy_poison;
+  logic                  copy_push;
+  logic                  copy_read;
+  logic [CQID_W-1:0]     copy_read_cqid;
+  logic                  copy_ready;
+  logic [ROB_SLOT_W-1:0] copy_rob_slot;
+  logic                  copy_write;
+  logic                  copy_write_error;
+  logic [ID_W-1:0]       copy_write_id;
+  logic [ROB_SLOT_W-1:0] copy_write_slot;
+  logic                  data_sent;
+  logic [CQID_W-1:0]     data_sent_cqid;
+  logic                  data_sent_forward;
+  logic                  send_data_bogus;
+  logic [CQID_W-1:0]     send_data_cqid;
+  logic                  send_data_credit;
+  logic                  send_data_forward;
+  logic                  send_data_pick;
+  logic                  send_data_poison;
+  logic [MB_SLOT_W-1:0]  send_data_slot;
+  logic [UQID_W-1:0]     send_data_uqid;
+  logic                  send_data_valid;
+  logic [CQID_W-1:0]     send_req_cqid;
+  logic                  send_req_credit;
+  logic [LINE_W-1:0]     send_req_line;
+  logic [4:0]            send_req_opcode;
+  logic                  send_req_pick;
+  logic                  send_req_valid;
+  logic                  tracker_quiet;
+
+  // Tracker and host receive
+  logic                  data_completes;
+  logic [CQID_W-1:0]     data_cqid;
+  logic                  data_event;
+  logic                  data_goerr;
+  logic                  data_poison;
+  logic                  desc_write;
+  logic [CQID_W-1:0]     desc_write_cqid;
+  logic [MEM_W-1:0]      desc_write_word;
+  logic                  rsp_complete_error;
+  logic                  rsp_completes;
+  logic [CQID_W-1:0]     rsp_cqid;
+  logic                  rsp_event;
+  logic                  rsp_go_error;
+  logic                  rsp_go_modified;
+  logic                  rsp_go_owned;
+  logic                  rsp_pull;
+  logic                  rsp_pull_error;
+  logic [UQID_W-1:0]     rsp_uqid;
+
+  // Status and events
+  logic                  axi_empty;
+  logic                  drain;
+  logic                  event_go_error;
+  logic                  event_poison;
+  logic                  event_unsupported;
+  logic                  host_quiet;
+  logic                  rx_quiet;
+  logic                  tracker_empty;
+
+  // Memory BIST
+  logic                  bist_busy;
+  bist_cmd_t             bist_cmd;
+  logic [15:0]           bist_cycles;
+  logic                  bist_start;
+
+  // APB crossing
+  logic                  acknowledge_toggle;
+  logic [11:0]           request_address;
+  logic [3:0]            request_strobes;
+  logic                  request_toggle;
+  logic                  request_write;
+  logic [31:0]           request_write_data;
+  logic                  response_error;
+  logic [31:0]           response_read_data;
+
+  // Clocks and resets
+  logic                  core_rst_n;
+  logic                  apb_clk;
+  logic                  apb_rst_n;
+
+  // Port outputs before reset gating
+  logic                  awready_unit;
+  logic                  wready_unit;
+  logic                  arready_unit;
+  logic                  bvalid_unit;
+  logic                  rvalid_unit;
+  logic                  d2h_req_valid_unit;
+  logic                  d2h_rsp_valid_unit;
+  logic                  d2h_data_valid_unit;
+  logic                  h2d_req_crd_rtn_unit;
+  logic                  h2d_rsp_crd_rtn_unit;
+  logic                  h2d_data_crd_rtn_unit;
+  logic                  pready_unit;
+  logic                  pslverr_unit;
+
+  // Macro results, bit order of BIST_RESULT
+  logic [MACROS-1:0]     bist_fail;
+  logic [MACROS-1:0]     bist_inject;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+  cab_reset_sync u_core_reset (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .rst_n       (core_rst_n)
+  );
+
+  // In scan shift the APB flops run on clk, so every flop shifts on one clock.
+  cab_clock_mux u_apb_clock_mux (
+    .clk_functional (pclk),
+    .clk_test       (clk),
+    .select_test    (test_mode),
+    .clk_out        (apb_clk)
+  );
+
+  cab_reset_sync u_apb_reset (
+    .clk         (apb_clk),
+    .async_rst_n (presetn),
+    .rst_n       (apb_rst_n)
+  );
+
+  // ===========================================================================
+  // Port gating
+  // ===========================================================================
+  // The synchronized resets assert asynchronously, so no ready, valid or
+  // credit return is seen high at any edge while its domain is in reset.
+  assign axi_awready      = awready_unit & core_rst_n;
+  assign axi_wready       = wready_unit & core_rst_n;
+  assign axi_arready      = arready_unit & core_rst_n;
+  assign axi_bvalid       = bvalid_unit & core_rst_n;
+  assign axi_rvalid       = rvalid_unit & core_rst_n;
+  assign d2h_req_valid    = d2h_req_valid_unit & core_rst_n;
+  assign d2h_rsp_valid    = d2h_rsp_valid_unit & core_rst_n;
+  assign d2h_data_valid   = d2h_data_valid_unit & core_rst_n;
+  assign h2d_req_crd_rtn  = h2d_req_crd_rtn_unit & core_rst_n;
+  assign h2d_rsp_crd_rtn  = h2d_rsp_crd_rtn_unit & core_rst_n;
+  assign h2d_data_crd_rtn = h2d_data_crd_rtn_unit & core_rst_n;
+  assign apb_pready       = pready_unit & apb_rst_n;
+  assign apb_pslverr      = pslverr_unit & apb_rst_n;
+
+  // Scan chains are stitched in the layout
+  assign test_scan_out = '0;
+
+  // ===========================================================================
+  // AXI side
+  // ===========================================================================
+  cab_axi_front u_axi_front (
+    .rst_n       (core_rst_n),
+    .axi_awready (awready_unit),
+    .axi_wready  (wready_unit),
+    .axi_arready (arready_unit),
+    .*
+  );
+
+  cab_read_order u_read_order (
+    .rst_n       (core_rst_n),
+    .axi_rvalid  (rvalid_unit),
+    .bist_inject (bist_inject[27]),
+    .bist_fail   (bist_fail[27]),
+    .*
+  );
+
+  cab_write_order u_write_order (
+    .rst_n       (core_rst_n),
+    .axi_bvalid  (bvalid_unit),
+    .bist_inject (bist_inject[28]),
+    .bist_fail   (bist_fail[28]),
+    .*
+  );
+
+  // ===========================================================================
+  // CXL side
+  // ===========================================================================
+  cab_tracker u_tracker (
+    .rst_n (core_rst_n),
+    .*
+  );
+
+  cab_snoop u_snoop (
+    .rst_n           (core_rst_n),
+    .h2d_req_crd_rtn (h2d_req_crd_rtn_unit),
+    .d2h_rsp_valid   (d2h_rsp_valid_unit),
+    .*
+  );
+
+  cab_host_tx u_host_tx (
+    .rst_n          (core_rst_n),
+    .d2h_req_valid  (d2h_req_valid_unit),
+    .d2h_data_valid (d2h_data_valid_unit),
+    .*
+  );
+
+  cab_host_rx u_host_rx (
+    .rst_n            (core_rst_n),
+    .h2d_rsp_crd_rtn  (h2d_rsp_crd_rtn_unit),
+    .h2d_data_crd_rtn (h2d_data_crd_rtn_unit),
+    .rd_done_id       (),
+    .bist_inject      (bist_inject[26:25]),
+    .bist_fail        (bist_fail[26:25]),
+    .*
+  );
+
+  // ===========================================================================
+  // Data lanes
+  // ===========================================================================
+  cab_data_lanes u_lanes (
+    .rst_n       (core_rst_n),
+    .bist_inject (bist_inject[24:0]),
+    .bist_fail   (bist_fail[24:0]),
+    .*
+  );
+
+  // ===========================================================================
+  // Memory BIST
+  // ===========================================================================
+  cab_bist u_bist (
+    .rst_n      (core_rst_n),
+    .macro_fail (bist_fail),
+    .*
+  );
+
+  // ===========================================================================
+  // APB and registers
+  // ===========================================================================
+  cab_apb u_apb (
+    .clk         (apb_clk),
+    .rst_n       (apb_rst_n),
+    .core_rst_n  (core_rst_n),
+    .apb_pready  (pready_unit),
+    .apb_pslverr (pslverr_unit),
+    .*
+  );
+
+  cab_regs u_regs (
+    .rst_n       (core_rst_n),
+    .apb_rst_n   (apb_rst_n),
+    .bist_done   (test_mbist_done),
+    .bist_fail   (test_mbist_fail),
+    .bist_result (bist_fail),
+    .*
+  );
+
 endmodule
