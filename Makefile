@@ -1,0 +1,123 @@
+# ==============================================================================
+# Makefile : build targets of Ishigaki-CAB
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# ==============================================================================
+# Layout flow
+# ==============================================================================
+# The flow's own Makefile runs each stage from the database that the stage
+# before saved. A stage here runs when the content of its inputs changes: its
+# .sum file holds their checksums and is rewritten only when they differ, so a
+# touched file that did not change starts nothing.
+
+BUILD   := build/flow
+RESULTS := $(BUILD)/results/asap7/ishigaki_cab/base
+REPORTS := $(BUILD)/reports/asap7/ishigaki_cab/base
+LOGS    := $(BUILD)/logs/asap7/ishigaki_cab/base
+OBJECTS := $(BUILD)/objects/asap7/ishigaki_cab/base
+STAMPS  := $(BUILD)/stamps
+
+# The netlist comes from our own synthesis step, so the flow is told to take
+# it as made.
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
+         -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+include tools/tools.mk
+
+RTL         := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*))
+FLOW_SETUP  := flow/config.mk tools/tools.mk
+
+INPUTS_synth     := $(RTL) $(CONSTRAINTS) tools/synth.tcl $(FLOW_SETUP)
+INPUTS_floorplan := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(FLOW_SETUP) \
+                    flow/outline.tcl flow/geometry.tcl flow/pins.tcl flow/scan_swap.tcl \
+                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+INPUTS_place     := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONSTRAINTS) $(FLOW_SETUP) \
+                    flow/scan_stitch.tcl flow/read_constraints.tcl flow/write_def.tcl
+INPUTS_cts       := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS) $(FLOW_SETUP) \
+                    flow/cts_pre.tcl flow/cts_post.tcl
+INPUTS_route     := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETUP)
+INPUTS_gds       := $(RESULTS)/5_route.odb $(FLOW_SETUP) flow/write_def.tcl
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D) $(LOGS)
+	@md5sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
+$(STAMPS)/place.sum:     $(STAMPS)/floorplan.done
+$(STAMPS)/cts.sum:       $(STAMPS)/place.done
+$(STAMPS)/route.sum:     $(STAMPS)/cts.done
+$(STAMPS)/gds.sum:       $(STAMPS)/route.done
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	$(SYNTHESIZE)
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+	cp $< $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
+	$(FLOW) do-floorplan
+	cp $< $@
+
+# The placed DEF is what the early sign-off run reads.
+$(STAMPS)/place.done: $(STAMPS)/place.sum
+	$(FLOW) do-place
+	CAB_DB=$(RESULTS)/3_place.odb CAB_DEF=$(RESULTS)/3_place.def $(LAYOUT) flow/write_def.tcl
+	cp $< $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+	$(FLOW) do-cts
+	cp $< $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum
+	$(FLOW) do-route
+	cp $< $@
+
+$(STAMPS)/gds.done: $(STAMPS)/gds.sum
+	$(FLOW) do-finish
+	CAB_DB=$(RESULTS)/6_final.odb CAB_DEF=$(RESULTS)/6_final.def $(LAYOUT) flow/write_def.tcl
+	cp $< $@
+
+.PHONY: synth floorplan place cts route gds
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+gds:       $(STAMPS)/gds.done
+
+# ------------------------------------------------------------------------------
+# Picture and floorplan targets
+# ------------------------------------------------------------------------------
+# The picture shows the latest layout that has a DEF: final, else placed.
+.PHONY: picture targets
+picture: $(STAMPS)/place.done
+	QT_QPA_PLATFORM=offscreen CAB_RESULTS=$(RESULTS) CAB_PICTURE=$(REPORTS)/layout.png \
+	  openroad -no_init -exit scripts/picture.tcl
+	@echo "picture: $(REPORTS)/layout.png"
+
+targets: $(STAMPS)/place.done
+	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
+	. $(OBJECTS)/vars.sh && CAB_DB=$(RESULTS)/3_place.odb $(LAYOUT) scripts/check_floorplan.tcl
+
+# ==============================================================================
+# Help
+# ==============================================================================
+.PHONY: help FORCE
+help:
+	@echo "synth floorplan place cts route gds   layout flow, each stage from the last"
+	@echo "picture                               PNG of the latest layout"
+	@echo "targets                               floorplan targets of the placed design"

@@ -1,0 +1,120 @@
+=====================================
+Ishigaki-CAB: Floorplan and Power Grid
+=====================================
+
+1. Outline
+==========
+
+The block is a rectangle of 2:1 for its slot in the tile. The core holds the
+cells of the scan netlist and the 29 macros at 62% utilization, so its area
+is
+
+    A = (cells + scan increase + macros) / 0.62
+
+where the scan increase is the difference between each plain flop and the
+scan flop that replaces it after the floorplan (0.073 um2 for each DFFHQNx1
+that becomes an SDFHx1). The die keeps a margin m of four rows (1.08 um) round
+the core for the pins. With a die of width 2H and height H, the core height h
+solves 2h^2 + 2mh - A = 0; H is rounded up to whole rows and the width to
+whole sites. The outline is computed from the synthesized netlist at every
+floorplan until the RTL is frozen, and then fixed.
+
+The table gives the outline for the plan's estimate of the cells. The
+floorplan step prints the same figures for the netlist that it reads.
+
+=============================  =============  ==============
+Item                           Plan estimate  Source
+=============================  =============  ==============
+Cells with scan flops          11,500 um2     plan estimate
+Macros (29 of 8.36 x 33.6 um)  8,146 um2      macro LEF
+Core area at 62%               31,687 um2     computed
+Die                            255.4 x 127.7  computed, um
+=============================  =============  ==============
+
+2. Macros
+=========
+
+The macros stand in two rows. The ROB row lies 12 um below the north edge,
+with banks 0 and 1 of lanes 0 to 3 west of the spine, the two order queues in
+the spine, and lanes 4 to 7 east of it. The south row lies 14 um above the
+south edge: the merge buffers of lanes 0 to 3 and the mask macro west of the
+tracker, the two descriptor copies and the merge buffers of lanes 4 to 7 east
+of it. Every macro pin lies on the left edge in R0 and on the right edge in
+MY, so each pair of macros is placed pin edge to pin edge round a channel,
+and backs meet backs with one halo each. The channel width is what the north
+row leaves over its 18 macros.
+
+The table below gives the orientation of each macro.
+
+==========================  ===========  ===========================
+Macro                       Orientation  Pins face
+==========================  ===========  ===========================
+ROB bank 0, lane i          MY           lane i's channel, east
+ROB bank 1, lane i          R0           lane i's channel, west
+Read order queue            MY           spine channel
+Write order queue           R0           spine channel
+Merge buffer, lanes 0, 2    MY           channel to lanes 1, 3
+Merge buffer, lanes 1, 3    R0           channel to lanes 0, 2
+Mask                        MY           tracker
+Descriptor, H2D Data copy   MY           channel to the H2D Rsp copy
+Descriptor, H2D Rsp copy    R0           channel to the Data copy
+Merge buffer, lanes 4, 6    MY           channel to lanes 5, 7
+Merge buffer, lanes 5, 7    R0           channel to lanes 4, 6
+==========================  ===========  ===========================
+
+Every macro pin is an M4 square of 0.024 um at the macro's edge, and the
+macro's own M4 supply stripes stop 0.024 um further in. A via centred on such
+a pin overhangs towards the stripes and breaks their spacing, so each macro is
+moved by less than one track pitch from its slot, to where its pins lie on M4
+tracks and an M5 track runs 0.012 um outside its pin edge. The router then
+lands its vias outside the macro.
+
+Each macro has a halo of 1.08 um, inside which rows are cut. The channels on
+the pin edges stay open for the BIST collars, the read data registers and
+the hold buffers at the macro inputs. The tracker's cells are not fenced. A
+region that held them to the south centre doubled the wire length of a trial
+netlist, while the timing-driven placer keeps them between the macro rows
+unaided, and the floorplan check reports where they lie.
+
+3. Pins
+=======
+
+The AXI pins lie on the north edge and the CXL.cache pins on the south edge,
+on M5. The 64-bit data slices of lane i (with its eight strobes on the north
+edge) lie over lane i's column, from its bank 0 to its bank 1 macro, and the
+control, request, response and credit pins lie over the spine. ``clk`` enters
+at mid-height on the west edge, on M4, with the APB pins, ``pclk`` and
+``presetn`` below it and ``rst_n`` and the test pins above it. Signals route
+on M2 to M7; M8 and M9 carry nothing of the block.
+
+4. Power Grid
+=============
+
+The grid has M1 and M2 rails on the rows, straps of each net every 10.8 um on
+M5, M6 and M7, and M7 straps that are the block's supply pins. Two M5 straps
+of each net cross every macro and join its M4 supply stripes to the M6
+straps. The block is allowed 1.5% of the supply on each rail (10.5 mV at
+0.70 V), with 1.5 mW in each macro.
+
+The current density is taken over the macros, 2.14 mA on 281 um2 or
+7.6 uA/um2, which is above the logic's estimated average and so bounds it.
+Each segment is loaded evenly and fed at both ends, so its drop is
+j r L^2 / 8 for a current j per um, a resistance r per um and a feed spacing
+L. Resistances are those of the platform's extraction settings.
+
+The table gives each stage of the path from the M7 pins to a cell.
+
+==================  ===============  ======================  =======
+Stage               Width            Feed spacing            Drop
+==================  ===============  ======================  =======
+M1 and M2 rails     0.018 um each    10.8 um (M5 pitch)      1.7 mV
+M2 to M5 vias       two cuts         44 uA a crossing        1.0 mV
+M5 straps           0.312 um         10.8 um (M6 pitch)      1.8 mV
+M5 to M6 vias       3 x 3 cuts       0.89 mA a crossing      1.2 mV
+M6 straps           0.288 um         10.8 um (M7 pitch)      1.6 mV
+M6 to M7 vias       6 cuts           0.89 mA a crossing      1.2 mV
+Total                                                        8.5 mV
+==================  ===============  ======================  =======
+
+The total is 1.2% of the supply, under the 1.5% limit. The straps take 6% of
+the tracks on M5 and M6 and 10% on M7.

@@ -1,0 +1,97 @@
+# ==============================================================================
+# config.mk : layout flow settings for ishigaki_cab
+# ==============================================================================
+# Read by the flow's own Makefile from the repository root, so every path is
+# relative to that root.
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export DESIGN_NAME     = ishigaki_cab
+export DESIGN_NICKNAME = ishigaki_cab
+export PLATFORM        = asap7
+
+export VERILOG_FILES   = $(sort $(wildcard rtl/*_pkg.sv)) \
+                         $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE        = constraints/func.sdc
+
+# The flow reads the SDC as written out after synthesis. The hooks that need
+# the mode files again (scan stitch, clock tree) read them from here.
+export CAB_SDC_FILE    = constraints/func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+# LVT comes first, so flops and clock buffers are LVT. SLVT stays available to
+# repair; the floorplan check holds its share of the cells to 25%.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets its own list after this file is read, so the list is fixed
+# here. DFFHQx4 and the negative-edge flops have no scan twin, and ICGs come
+# only from the clock-gate wrapper.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
+                                 DFFHQx4* DFFLQ* DHL* DLL* ICG*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The outline is derived from the synthesized netlist in outline.tcl. Once the
+# RTL is frozen, CAB_DIE_WIDTH fixes it.
+export CAB_UTILIZATION   = 0.62
+export CAB_DIE_WIDTH     =
+
+export PRE_FLOORPLAN_TCL  = flow/outline.tcl
+export FOOTPRINT_TCL      = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ------------------------------------------------------------------------------
+# Macros, taps and power grid
+# ------------------------------------------------------------------------------
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+
+# A region that holds the tracker to the south centre doubled the wire length
+# of a trial netlist and overflowed global routing, while the timing-driven
+# placer kept the tracker there unaided. It stays available, and the
+# floorplan check reports where the tracker lies.
+export CAB_TRACKER_REGION  = 0
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = flow/tapcell.tcl
+export PDN_TCL             = flow/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.70
+export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+export PRE_RESIZE_TCL         = flow/read_constraints.tcl
+export PRE_DETAIL_PLACE_TCL   = flow/read_constraints.tcl
+export CAB_SCAN_CHAINS        = 12
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Port budgets follow the built tree, so timing repair after the tree runs in
+# cts_post.tcl once the SDC has been read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/cts_pre.tcl
+export POST_CTS_TCL           = flow/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+# The register file ships no layout, so its cell stays empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeregfile.*
