@@ -156,3 +156,28 @@ case on the design.
      - A poison bit per entry marks every write-back and forward of the line,
        and a copy from it returns SLVERR.
      - ``partial``; ``errors``
+
+3. Architecture Changes
+=======================
+
+Changes made after the reviews are listed with the case that they create.
+
+.. list-table:: Changes after the reviews
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Case
+     - Severity
+     - Decision
+     - Covered by
+   * - 20
+     - R and B return in acceptance order across IDs instead of from per-ID
+       lists. A younger ID waits behind an older slow line, and write
+       bursts whose lines are reissued hold their order words longer.
+     - medium
+     - Kept. AXI order per ID holds, ROB slots are reclaimed in ring order
+       either way, and the per-ID lists cost about 48,000 cells and missed
+       the clock by 335 ps. Throughput is measured with host latencies up to
+       96 cycles.
+     - ``order``; ``workload``

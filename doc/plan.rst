@@ -127,14 +127,24 @@ RTL.
 Stage    Name                 Action
 =======  ===================  ===============================================
 R0       port register        AXI AW, AR and W port registers
-R1       split                burst split, reservation, arbitration
-R2       issue                line issued, AXI write into the merge buffer
+R1       split                burst split, reservation, arbitration, AXI
+                              write into the merge buffer
+R2       issue                line presented to the tracker
 R3       transport            two-place buffer from the north to the tracker
 R4       search               line compared with every valid entry and with
                               the line in R5
 R5       allocate             entry allocated, or the path stalls
 R6       D2H Req              request selected and registered at the pins
 =======  ===================  ===============================================
+
+AW, AR and W each have a two-place port register, and each ready is
+registered from the next state, so a port can take a transfer every cycle.
+A write line is granted in R1 only when its W beat and a free merge-buffer
+slot are present and the following cycle is not taken by a host merge. Its
+merge-buffer and mask write is driven straight from the W port register in
+the grant cycle, so the 512 data bits are not registered again and the line
+is written one cycle before it is presented. R2 has a spare place, so the
+grant depends only on local registers and not on the ready from the tracker.
 
 The search in R4 produces a 128-bit match vector, which R5 keeps. A match on
 the line in R5 that allocates in the same cycle sets the bit of the entry
@@ -407,15 +417,29 @@ view, which leaves 568 ps for the path from the register to the next stage.
 ===========
 
 The read order queue holds one word per outstanding read burst (ID, first
-ROB slot, length, error). The write order queue holds one word per write
-burst (ID, line count, error). Each queue's next-burst links, each ID's head
-and tail, and each ID's head word are held in flip-flops, so a burst word is
-written once and read once and R or B can go every cycle for one ID.
+ROB slot, length, unsupported flag), and the write order queue one word per
+write burst (ID). Each queue is a first-in first-out list of words in its
+macro, written once at acceptance and read once, and R and B are returned in
+the order of acceptance. That order keeps AXI order per ID, and it costs no
+ROB capacity, because ROB slots are reserved and reclaimed in ring order, so
+answering a younger burst first would free no slot earlier. A first design
+with per-ID lists in flip-flops took about 48,000 cells and missed the clock
+by 335 ps, against about 16,400 cells that meet it.
 
-R returns the beats of an ID's head burst in order as their ready bits are
-set, and moves between IDs at any beat. A beat's ROB slot is freed when the
-beat is accepted. B is returned for an ID's head burst when its completion
-count equals its line count.
+R sends beats in ring order as their ready bits are set. Five read-order
+words are read ahead, and an R output queue of the port register and four
+places covers the five-cycle loop from the ready bit to the pins, so R runs
+every cycle while RREADY is high and nothing is lost when it falls. A slot
+is freed one cycle after its beat is accepted. Each write burst has a
+countdown of its lines, decremented by up to two completions a cycle and
+cleared for an unsupported burst when its last W beat is dropped, and an
+error flag. B is sent when the oldest burst's count reaches zero, and can go
+every cycle.
+
+In-order return makes a younger ID wait behind an older slow line. This
+costs latency, not throughput, while completions stay within about 110
+cycles. If write completions spread to 200 cycles (reissues after snoops),
+the 128 write words limit writes to about 670 lines per 1,000 cycles.
 
 8. Clocks, Resets and Test
 ==========================

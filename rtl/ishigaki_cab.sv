@@ -4,6 +4,9 @@
 
 module ishigaki_cab
   import cab_pkg::*;
+#(
+  parameter int ENTRIES = cab_pkg::ENTRIES
+)
 (
   // ---------------------------------------------------------------------------
   // Clocks and resets
@@ -407,7 +410,9 @@ module ishigaki_cab
   // ===========================================================================
   // CXL side
   // ===========================================================================
-  cab_tracker u_tracker (
+  cab_tracker #(
+    .ENTRIES (ENTRIES)
+  ) u_tracker (
     .rst_n (core_rst_n),
     .*
   );
