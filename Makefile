@@ -121,3 +121,16 @@ help:
 	@echo "synth floorplan place cts route gds   layout flow, each stage from the last"
 	@echo "picture                               PNG of the latest layout"
 	@echo "targets                               floorplan targets of the placed design"
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+# ci is the test command of the project: function checks, the layout through
+# the last stage that CI runs, and the checks on that layout.
+.PHONY: ci model
+ci:
+	scripts/ci.sh
+
+# The protocol models run outside CI.
+model:
+	model/run_models.sh

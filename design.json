@@ -21,6 +21,7 @@
     "rtl/cab_pick_first.sv",
     "rtl/cab_read_order.sv",
     "rtl/cab_regs.sv",
+    "rtl/cab_reset_copy.sv",
     "rtl/cab_reset_sync.sv",
     "rtl/cab_skid_buffer.sv",
     "rtl/cab_snoop.sv",

@@ -468,10 +468,16 @@ The APB interface runs on ``pclk``. In scan shift the test clock mux
 Each reset is asserted asynchronously and released by a two-stage
 ``cab_reset_sync`` in its own domain. Every other flip-flop uses the
 synchronized reset as a synchronous reset, so that every functional
-flip-flop can be a scan flip-flop. The synchronized core reset also gates
-every ready, valid and credit-return output of the AXI and CXL.cache ports,
-and the synchronized APB reset gates the APB outputs, so that no port is
-seen active at any edge while its domain is in reset.
+flip-flop can be a scan flip-flop. The core reset is then copied by three
+``cab_reset_copy`` flip-flops, one for the units and one for the port gates
+of each of the north and south edges. The copies assert with the raw reset
+and release on the same edge, one cycle after the synchronizer. The north
+and south copies gate every ready, valid and credit-return output of the
+AXI and CXL.cache ports, and the synchronized APB reset gates the APB
+outputs, so that no port is seen active at any edge while its domain is in
+reset. A separate copy for each edge keeps the path from the gate's
+flip-flop to the pins short, where a gate on the units' reset tree missed
+the 375 ps output budget by 45 ps in the synthesis estimate.
 
 The APB crossing is a request and acknowledge toggle handshake with held
 data. Each domain also sees the other domain's reset through a synchronizer.

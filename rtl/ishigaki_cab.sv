@@ -312,7 +312,10 @@ module ishigaki_cab
   logic [31:0]           response_read_data;
 
   // Clocks and resets
+  logic                  core_sync_rst_n;
   logic                  core_rst_n;
+  logic                  north_rst_n;
+  logic                  south_rst_n;
   logic                  apb_clk;
   logic                  apb_rst_n;
 
@@ -341,7 +344,31 @@ module ishigaki_cab
   cab_reset_sync u_core_reset (
     .clk         (clk),
     .async_rst_n (rst_n),
+    .rst_n       (core_sync_rst_n)
+  );
+
+  // The units' reset and the port gates of each edge are separate copies, so
+  // the gates' paths to the pins stay short while all of them release on
+  // one edge.
+  cab_reset_copy u_core_reset_copy (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .rst_n_in    (core_sync_rst_n),
     .rst_n       (core_rst_n)
+  );
+
+  cab_reset_copy u_north_reset_copy (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .rst_n_in    (core_sync_rst_n),
+    .rst_n       (north_rst_n)
+  );
+
+  cab_reset_copy u_south_reset_copy (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .rst_n_in    (core_sync_rst_n),
+    .rst_n       (south_rst_n)
   );
 
   // In scan shift the APB flops run on clk, so every flop shifts on one clock.
@@ -363,17 +390,17 @@ module ishigaki_cab
   // ===========================================================================
   // The synchronized resets assert asynchronously, so no ready, valid or
   // credit return is seen high at any edge while its domain is in reset.
-  assign axi_awready      = awready_unit & core_rst_n;
-  assign axi_wready       = wready_unit & core_rst_n;
-  assign axi_arready      = arready_unit & core_rst_n;
-  assign axi_bvalid       = bvalid_unit & core_rst_n;
-  assign axi_rvalid       = rvalid_unit & core_rst_n;
-  assign d2h_req_valid    = d2h_req_valid_unit & core_rst_n;
-  assign d2h_rsp_valid    = d2h_rsp_valid_unit & core_rst_n;
-  assign d2h_data_valid   = d2h_data_valid_unit & core_rst_n;
-  assign h2d_req_crd_rtn  = h2d_req_crd_rtn_unit & core_rst_n;
-  assign h2d_rsp_crd_rtn  = h2d_rsp_crd_rtn_unit & core_rst_n;
-  assign h2d_data_crd_rtn = h2d_data_crd_rtn_unit & core_rst_n;
+  assign axi_awready      = awready_unit & north_rst_n;
+  assign axi_wready       = wready_unit & north_rst_n;
+  assign axi_arready      = arready_unit & north_rst_n;
+  assign axi_bvalid       = bvalid_unit & north_rst_n;
+  assign axi_rvalid       = rvalid_unit & north_rst_n;
+  assign d2h_req_valid    = d2h_req_valid_unit & south_rst_n;
+  assign d2h_rsp_valid    = d2h_rsp_valid_unit & south_rst_n;
+  assign d2h_data_valid   = d2h_data_valid_unit & south_rst_n;
+  assign h2d_req_crd_rtn  = h2d_req_crd_rtn_unit & south_rst_n;
+  assign h2d_rsp_crd_rtn  = h2d_rsp_crd_rtn_unit & south_rst_n;
+  assign h2d_data_crd_rtn = h2d_data_crd_rtn_unit & south_rst_n;
   assign apb_pready       = pready_unit & apb_rst_n;
   assign apb_pslverr      = pslverr_unit & apb_rst_n;
 
