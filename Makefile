@@ -25,6 +25,10 @@ LOGS    := $(BUILD)/logs/asap7/ishigaki_cab/base
 OBJECTS := $(BUILD)/objects/asap7/ishigaki_cab/base
 STAMPS  := $(BUILD)/stamps
 
+# Tracker entries, given to synthesis as the top's parameter; by default the
+# package's own value.
+ENTRIES ?= $(shell sed -n 's/^ *localparam int ENTRIES *= *\([0-9]*\);.*/\1/p' rtl/cab_pkg.sv)
+
 # The netlist comes from our own synthesis step, so the flow is told to take
 # it as made.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -48,9 +52,12 @@ INPUTS_cts       := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS)
 INPUTS_route     := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETUP)
 INPUTS_gds       := $(RESULTS)/5_route.odb $(FLOW_SETUP) flow/write_def.tcl
 
+# Settings that are no file count as inputs too.
+SETTINGS_synth   := ENTRIES=$(ENTRIES)
+
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D) $(LOGS)
-	@md5sum $(INPUTS_$*) > $@.new
+	@{ md5sum $(INPUTS_$*); echo "$(SETTINGS_$*)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
@@ -133,4 +140,4 @@ ci:
 
 # The protocol models run outside CI.
 model:
-	model/run_models.sh
+	model/run_models.sh build/model
