@@ -293,7 +293,9 @@ it, and then sends RdOwn again under the same CQID. After RspIFwdM the
 line's DirtyEvict is cancelled if it has not been sent, and if it has been
 sent its GO_WritePull is answered with Bogus data. After RspVFwdV the line
 stays modified, and its DirtyEvict is sent or answered with valid data as if
-no snoop had come.
+no snoop had come. A snoop that waits for the data of a GO-M is answered
+RspIHitI when that data comes with GO-Err, because the line is then an
+error and is never merged.
 
 4.4 Errors and poison
 ---------------------
@@ -328,10 +330,17 @@ Each direction keeps its own buffers, and the sender holds credits for them.
 The block relies on the host to follow these CXL.cache rules. A violation is
 outside this specification.
 
-* At most one snoop to a line is in flight to the block.
+* At most one snoop to a line is in flight to the block. A snoop is in
+  flight until its D2H Rsp and any forwarded data have arrived.
 * No GO or WritePull for a line is sent while a snoop to that line is
   unanswered.
-* A snoop does not pass an earlier GO to the same line.
+* A snoop does not pass an earlier GO to the same line. GO_WritePull counts
+  as a GO here.
+* RdOwn data sent ahead of its GO is sent only while no snoop to the line is
+  unanswered, and no snoop to that line is sent between that data and the
+  GO.
+* The host serves a line to another agent only after every snoop to it is
+  answered and all write data that it is owed for the line has arrived.
 * H2D messages name only CQIDs that have a request outstanding.
 
 5. Requests That Meet
@@ -379,7 +388,7 @@ snoop's decision leaves first.
 A read line that matches a write line held in the block is served from the
 merge buffer, with no host request, when that write line is a full-line
 write without an error, or a partial write that is merged, owned and not
-taken by a snoop.
+taken by a snoop, and only while the write's GO_WritePull has not arrived.
 The read returns the write's line, with the host's bytes merged for a
 partial write, and with SLVERR if the line is poisoned. A read that matches
 a write line in any other state waits until the write's entry retires, and

@@ -150,8 +150,10 @@ The search in R4 produces a 128-bit match vector, which R5 keeps. A match on
 the line in R5 that allocates in the same cycle sets the bit of the entry
 that it allocates. While R5 holds a match it stalls, and every retirement
 clears its bit in the kept vector, so the line allocates in the cycle after
-the matching entry has retired. A stall in R5 holds R3 and R4 and stops
-issue in R2. R3 has two places, so that the ready it returns to the front end
+the matching entry has retired. A retirement also clears its bit in the
+search result that R4 registers into R5 in the same cycle, or a read
+entering R5 in the cycle that the earlier entry of its line retires would
+wait for ever. A stall in R5 holds R3 and R4 and stops issue in R2. R3 has two places, so that the ready it returns to the front end
 comes straight from a register and lines still flow at one a cycle.
 
 A read whose match is a write entry holding a complete line that no snoop
@@ -210,6 +212,7 @@ snoop_opcode    2      opcode of the deferred snoop
 snoop_uqid      12     UQID of the forwarded or deferred snoop
 poison          1      the line's data came with Poison
 error           1      GO-Err on this line
+data_error      1      the RdOwn's data came with GO-Err
 copies          3      merge-buffer copies still to read the slot
 ==============  =====  =====================================================
 
@@ -264,6 +267,8 @@ D2H Req sent               req_pending cleared; RdOwn sets data_owed;
 GO-E or GO-M (RdOwn)       owned set, granted_m from the state
 GO-Err or GO-I, GO-S       error set, owned stays clear
 (RdOwn)
+Data with GO-Err           not merged; data_error set, data_owed
+(partial)                  cleared
 Data (read)                written to the ROB, ready bit set, entry retires
 Data (partial, discard)    dropped; discard, taken, data_owed cleared;
                            RdOwn pending again
@@ -286,9 +291,14 @@ no host message can still name its CQID and nothing is pending on it: a read
 when its data is written, a full-line write when its pull data is sent, and a
 partial write when its pull data is sent, when a snoop took it before its
 DirtyEvict was sent and the forward is sent, or when it has error set and no
-data owed. fwd_pending and a non-zero copies count hold an entry. A partial write with error set and no data owed retires with its B
-completion counted as an error, and sends no DirtyEvict. GO_WritePull_Drop
-is treated as GO_WritePull.
+data owed, or data_error set and owned. fwd_pending and a non-zero copies
+count hold an entry, and so does a deferred snoop on an entry with
+data_error. A partial write with error set and no data owed retires with
+its B completion counted as an error, and sends no DirtyEvict. Data with
+GO-Err is handled like merged data for the B completion, which the second
+of GO and data counts with SLVERR. Such data can arrive before the GO, and
+the entry then waits for the GO, because the GO still names the CQID.
+GO_WritePull_Drop is treated as GO_WritePull.
 
 4.4 Snoop decision
 ------------------
@@ -299,23 +309,33 @@ The snoop pipeline has the stages below.
 Stage    Snoop pipeline
 =======  ==================================================================
 S0       H2D Req port register, then the snoop queue when S1 is held
-S1       search of every valid entry, 128-bit match vector registered
+S1       search of every valid entry from the search line copies, match
+         vector registered
 S2       matched entry's state selected and registered
 S3       decision from the entry's state at the start of the cycle
 S4       D2H Rsp register at the pins
 =======  ==================================================================
 
 A snoop that meets no contention is answered four cycles after it reaches
-the pins. S1 searches straight from the S0 port register, or from the head
-of the 8-place snoop queue when S1 was held. S2 selects the matched entry's
-state as it will be after this cycle's host events, so that S3 decides on
-the exact state. S3 waits when a host event (the H2D Rsp event in P2, the
-H2D Data event in D4, or a D2H Data sent) names its entry in that cycle,
-when no D2H Rsp credit is held, or when it would forward while an earlier
-forward of the entry is still unsent, since both use the entry's one snoop
-UQID. A waiting S3 reads its entry again in the next cycle while S2 holds, so
-one wait costs two cycles and the answer leaves at six. Retirements clear
-bits of the match vector in S2 and S3 as in the request path.
+the pins. The comparators read eight equal copies of the search line, each
+next to its group of entries. The copies are loaded every cycle with the
+line that S1 will search, taken from the pins, the S0 port register or the
+head of the 8-place snoop queue after that cycle's pop and push, so the
+search starts from flip-flops. The request search reads eight copies of the
+R3 head line in the same way.
+
+S2 selects the matched entry's state as it will be after this cycle's H2D
+Data event and D2H Data sent, so that S3 decides on the exact state. A GO in
+P2 that names the entry in that cycle is left out of the selection, and S3
+waits instead. S3 also waits when a host event (the H2D Rsp event in P2,
+the H2D Data event in D4, or a D2H Data sent) names its entry in the
+decision cycle, when no D2H Rsp credit is held, or when it would forward
+while an earlier forward of the entry is still unsent, since both use the
+entry's one snoop UQID. A waiting S3 reads its entry again in the next
+cycle while S2 holds, so one wait costs two cycles and the answer leaves at
+six. S3 finds these events by comparing each CQID with its own entry index.
+Retirements clear bits of the match vector in S2 and S3 as in the request
+path.
 
 The decision table below covers every state. After the decision the entry is
 updated in the same cycle.
@@ -327,7 +347,8 @@ no match, read, full write,   RspIHitI             RspIHitI         unchanged
 RdOwn not yet owned, taken
 owned GO-E, not merged        RspIHitSE            RspVHitV         SnpInv/SnpData: owned cleared, taken
                                                                     and discard set
-owned GO-M, not merged        deferred             deferred         snoop_deferred, answered when merged
+owned GO-M, not merged        deferred             deferred         snoop_deferred, answered when merged,
+                                                                    or RspIHitI after data with GO-Err
 modified, DirtyEvict not      RspIFwdM, forward    RspVFwdV,        SnpInv/SnpData: taken, DirtyEvict
 sent                                               forward          cancelled; SnpCur: unchanged
 modified, DirtyEvict sent     RspIFwdM, forward    RspVFwdV,        SnpInv/SnpData: taken, GO_WritePull
@@ -337,7 +358,9 @@ modified, DirtyEvict sent     RspIFwdM, forward    RspVFwdV,        SnpInv/SnpDa
 A forward sends the line from the merge buffer on D2H Data with the snoop's
 UQID, and with Poison when the entry's poison is set. A deferred snoop is
 replayed into S2, ahead of S1, two cycles after its line becomes modified,
-one replay at a time, and is then decided as for a modified line.
+one replay at a time, and is then decided as for a modified line. When the
+data comes with GO-Err instead, the snoop is replayed in the same way and
+answered RspIHitI, since an entry with data_error holds no line.
 
 4.5 Merge-buffer copy
 ---------------------

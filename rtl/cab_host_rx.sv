@@ -320,13 +320,12 @@ module cab_host_rx
     end
   end
 
+  // Loaded every cycle, so no enable fans out from the valid pin to the line
   always_ff @(posedge clk) begin
-    if (h2d_data_valid) begin
-      d0_cqid   <= h2d_data_cqid;
-      d0_goerr  <= h2d_data_goerr;
-      d0_poison <= h2d_data_poison;
-      d0_data   <= h2d_data_data;
-    end
+    d0_cqid   <= h2d_data_cqid;
+    d0_goerr  <= h2d_data_goerr;
+    d0_poison <= h2d_data_poison;
+    d0_data   <= h2d_data_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -487,20 +486,19 @@ module cab_host_rx
   always_ff @(posedge clk) begin
     if (d4_valid) begin
       wr_done1_burst <= d4_desc.burst;
-      wr_done1_error <= d4_poison;
+      wr_done1_error <= d4_poison || d4_goerr;
     end
   end
 
   // ===========================================================================
   // Error events
   // ===========================================================================
-  // Read data marked GO-Err counts here; a partial write counts at its GO.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_go_error <= 1'b0;
       event_poison   <= 1'b0;
     end else begin
-      event_go_error <= p2_refused || (p2_valid && p2_pull_error) || (host_rob_write && d4_goerr);
+      event_go_error <= p2_refused || (p2_valid && p2_pull_error) || (d4_valid && d4_goerr);
       event_poison   <= d4_valid && d4_poison;
     end
   end

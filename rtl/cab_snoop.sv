@@ -77,10 +77,9 @@ module cab_snoop
     end
   end
 
+  // Loaded every cycle, so no enable fans out from the valid pin
   always_ff @(posedge clk) begin
-    if (h2d_req_valid) begin
-      s0_snoop <= '{current: h2d_req_opcode == SNP_CUR, line: h2d_req_addr, uqid: h2d_req_uqid};
-    end
+    s0_snoop <= '{current: h2d_req_opcode == SNP_CUR, line: h2d_req_addr, uqid: h2d_req_uqid};
   end
 
   // ---------------------------------------------------------------------------
@@ -92,10 +91,12 @@ module cab_snoop
   logic                     queue_push;
   logic   [COUNT_W-1:0]     push_place;
   logic                     s1_valid;
-  snoop_t                   s1_snoop;
+  logic                     s1_current;
+  logic   [UQID_W-1:0]      s1_uqid;
 
   assign s1_valid   = (queue_count != '0) || s0_valid;
-  assign s1_snoop   = (queue_count != '0) ? queue[0] : s0_snoop;
+  assign s1_current = (queue_count != '0) ? queue[0].current : s0_snoop.current;
+  assign s1_uqid    = (queue_count != '0) ? queue[0].uqid : s0_snoop.uqid;
   assign queue_pop  = snoop_search && (queue_count != '0);
   assign queue_push = s0_valid && !(snoop_search && (queue_count == '0));
   assign push_place = queue_pop ? queue_count - 1'b1 : queue_count;
@@ -112,6 +113,7 @@ module cab_snoop
     logic   load;
     logic   queue_clk;
     snoop_t next_snoop;
+    snoop_t held;
 
     if (place == QUEUE_DEPTH - 1) begin : gen_last
       assign next_snoop = s0_snoop;
@@ -130,8 +132,10 @@ module cab_snoop
     );
 
     always_ff @(posedge queue_clk) begin
-      queue[place] <= next_snoop;
+      held <= next_snoop;
     end
+
+    assign queue[place] = held;
   end
 
   // ===========================================================================
@@ -147,7 +151,23 @@ module cab_snoop
   assign s2_free      = !s2_valid || s2_advance;
   assign replay_take  = replay_ready && s2_free;
   assign snoop_search = s1_valid && s2_free && !replay_take;
-  assign snoop_line   = s1_snoop.line;
+
+  // ---------------------------------------------------------------------------
+  // Line for the next cycle's search
+  // ---------------------------------------------------------------------------
+  // The tracker registers this line next to its comparators, so the search
+  // starts from flip-flops. It is the line that S1 will hold after this
+  // cycle's pop and push, and the pins come in through the last mux only.
+  logic              next_from_pins;
+  logic              next_from_s0;
+  logic [LINE_W-1:0] next_held_line;
+
+  assign next_from_pins = snoop_search ? ((queue_count == '0) || ((queue_count == COUNT_W'(1)) && !s0_valid))
+                                       : ((queue_count == '0) && !s0_valid);
+  assign next_from_s0   = snoop_search ? (queue_count == COUNT_W'(1)) : (queue_count == '0);
+  assign next_held_line = next_from_s0 ? s0_snoop.line : (snoop_search ? queue[1].line : queue[0].line);
+
+  assign snoop_line = next_from_pins ? h2d_req_addr : next_held_line;
   assign s2_advance   = s2_valid && !s3_refresh && (!s3_valid || s3_done);
 
   always_ff @(posedge clk) begin
@@ -165,8 +185,8 @@ module cab_snoop
 
   always_ff @(posedge clk) begin
     if (snoop_search) begin
-      s2_current <= s1_snoop.current;
-      s2_uqid    <= s1_snoop.uqid;
+      s2_current <= s1_current;
+      s2_uqid    <= s1_uqid;
     end
   end
 

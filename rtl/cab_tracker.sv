@@ -120,6 +120,10 @@ module cab_tracker
   localparam int INDEX_W = $clog2(ENTRIES);
   localparam int SNAP_W  = 6 + UQID_W;
 
+  // Each copy of the search lines feeds the comparators of one group
+  localparam int GROUPS     = 8;
+  localparam int GROUP_SIZE = (ENTRIES + GROUPS - 1) / GROUPS;
+
   // ---------------------------------------------------------------------------
   // Index helpers
   // ---------------------------------------------------------------------------
@@ -182,7 +186,6 @@ module cab_tracker
 
   logic                  r5_allocate;
   logic                  r5_copy;
-  logic [LINE_W-1:0]     r3_line;
   logic [1:0]            r5_kind;
   logic [LINE_W-1:0]     r5_line;
   logic [MB_SLOT_W-1:0]  r5_mb_slot;
@@ -192,13 +195,28 @@ module cab_tracker
   assign sent_target      = entry_select(data_sent, data_sent_cqid);
   assign copy_read_target = entry_select(copy_read, copy_read_cqid);
 
+  // ---------------------------------------------------------------------------
+  // Search line copies
+  // ---------------------------------------------------------------------------
+  // The snoop unit gives the line that S1 searches in the next cycle. Every
+  // copy loads it each cycle, and the request copies load with the R3 head,
+  // so the copies stay equal and each drives a share of the comparators.
+  logic [GROUPS-1:0][LINE_W-1:0] request_search_line;
+  logic [GROUPS-1:0][LINE_W-1:0] snoop_search_line;
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      snoop_search_line[group] <= snoop_line;
+    end
+  end
+
   for (genvar index = 0; index < ENTRIES; index++) begin : gen_entry
     cab_tracker_entry u_entry (
       .clk                     (clk),
       .rst_n                   (rst_n),
       .test_scan_en            (test_scan_en),
-      .request_line            (r3_line),
-      .snoop_line              (snoop_line),
+      .request_line            (request_search_line[index / GROUP_SIZE]),
+      .snoop_line              (snoop_search_line[index / GROUP_SIZE]),
       .request_hit             (entry_request_hit[index]),
       .snoop_hit               (entry_snoop_hit[index]),
       .allocate                (r5_allocate && allocate_grant[index]),
@@ -286,7 +304,6 @@ module cab_tracker
 
   assign r3_incoming = '{kind: req_kind, line: req_line, id: req_id, slot: req_slot, burst: req_burst};
   assign r3_push     = req_valid && req_ready;
-  assign r3_line     = r3_head.line;
 
   always_comb begin
     r3_count_next = r3_count;
@@ -307,11 +324,18 @@ module cab_tracker
     end
   end
 
+  line_request_t r3_head_next;
+  logic          r3_head_load;
+
+  assign r3_head_load = r3_pop || (r3_push && (r3_count == 2'd0));
+  assign r3_head_next = (r3_pop && (r3_count == 2'd2)) ? r3_spare : r3_incoming;
+
   always_ff @(posedge clk) begin
-    if (r3_pop) begin
-      r3_head <= (r3_count == 2'd2) ? r3_spare : r3_incoming;
-    end else if (r3_push && (r3_count == 2'd0)) begin
-      r3_head <= r3_incoming;
+    if (r3_head_load) begin
+      r3_head <= r3_head_next;
+      for (int group = 0; group < GROUPS; group++) begin
+        request_search_line[group] <= r3_head_next.line;
+      end
     end
     if (r3_push && (r3_count == 2'd1) && !r3_pop) begin
       r3_spare <= r3_incoming;
@@ -680,7 +704,7 @@ module cab_tracker
   // ---------------------------------------------------------------------------
   // Entry state for S3, read through the S2 selection
   // ---------------------------------------------------------------------------
-  // The selection reads each entry's state after this cycle's host events,
+  // The selection reads each entry's state after this cycle's data events,
   // so S3 decides on the state at the start of its own cycle. When S3 has
   // waited, it reads its own entry again through the same selection.
   logic [ENTRIES-1:0] snapshot_select;
@@ -702,8 +726,43 @@ module cab_tracker
   assign snap_current         = snapshot[SNAP_W-6];
   assign snap_uqid            = snapshot[UQID_W-1:0];
 
-  // A host event on the S3 entry in the decision cycle makes S3 wait
-  assign s3_event = |(s3_match & (rsp_target | data_target | sent_target));
+  // A GO on the entry in the cycle that its state was read is missing from
+  // that state, so S3 waits and reads it again. So does any host event on
+  // the S3 entry in the decision cycle. Both compare the CQID with the
+  // stage's index rather than decode it across the array.
+  logic [CQID_W-1:0] s2_index;
+  logic [CQID_W-1:0] s3_index;
+  logic [CQID_W-1:0] snapshot_index;
+  logic              s2_any;
+  logic              s3_any;
+  logic              snapshot_any;
+  logic              s3_stale;
+
+  assign s2_index       = entry_index(s2_match);
+  assign s2_any         = |s2_match;
+  assign snapshot_index = s3_refresh ? s3_index : s2_index;
+  assign snapshot_any   = s3_refresh ? s3_any : s2_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_index <= '0;
+      s3_any   <= 1'b0;
+      s3_stale <= 1'b0;
+    end else begin
+      if (s2_advance) begin
+        s3_index <= s2_index;
+        s3_any   <= s2_any;
+      end
+      if (s2_advance || s3_refresh) begin
+        s3_stale <= snapshot_any && rsp_event && rsp_go_owned && (rsp_cqid == snapshot_index);
+      end
+    end
+  end
+
+  assign s3_event = s3_any && (s3_stale
+                               || (rsp_event && (rsp_cqid == s3_index))
+                               || (data_event && (data_cqid == s3_index))
+                               || (data_sent && (data_sent_cqid == s3_index)));
 
   // ===========================================================================
   // Completions from host events

@@ -83,7 +83,7 @@ module cab_tracker_entry
   output logic                 taken,
 
   // ---------------------------------------------------------------------------
-  // State after this cycle's host events, read by the snoop decision
+  // State after this cycle's data events, read by the snoop decision
   // ---------------------------------------------------------------------------
   output logic                 snap_relevant,
   output logic                 snap_modified,
@@ -128,6 +128,7 @@ module cab_tracker_entry
   logic       pulled;
   logic       deferred;
   logic       error;
+  logic       data_error;
   logic [2:0] copies;
   logic       cool_first;
   logic       cool_second;
@@ -148,6 +149,7 @@ module cab_tracker_entry
   logic go_error_event;
   logic pull_event;
   logic data_merge;
+  logic data_fail;
   logic data_drop;
   logic pull_sent;
   logic forward_sent;
@@ -157,6 +159,7 @@ module cab_tracker_entry
   assign go_error_event = response && response_go_error && partial && !evict_sent;
   assign pull_event     = response && response_pull && !read_kind;
   assign data_merge     = host_data && partial && !discard && !host_data_goerr;
+  assign data_fail      = host_data && partial && !discard && host_data_goerr;
   assign data_drop      = host_data && partial && discard;
   assign pull_sent      = data_sent && !data_sent_forward;
   assign forward_sent   = data_sent && data_sent_forward;
@@ -167,6 +170,7 @@ module cab_tracker_entry
   logic taken_host;
   logic pulled_host;
   logic forward_pending_host;
+  logic data_error_host;
   logic becomes_modified;
 
   assign owned_host           = owned || go_owned_event;
@@ -175,12 +179,14 @@ module cab_tracker_entry
   assign taken_host           = taken && !data_drop;
   assign pulled_host          = pulled || pull_sent;
   assign forward_pending_host = forward_pending && !forward_sent;
+  assign data_error_host      = data_error || data_fail;
   assign becomes_modified     = partial && !modified && owned_host && merged_host;
 
-  // The pipeline that brings the second of GO and data counts the B completion
-  assign response_completes      = go_owned_event && merged_host;
-  assign response_complete_error = poison || (data_merge && host_data_poison);
-  assign host_data_completes     = data_merge && owned;
+  // The pipeline that brings the second of GO and data counts the B
+  // completion, also when the data came with GO-Err and was not merged.
+  assign response_completes      = go_owned_event && (merged_host || data_error_host);
+  assign response_complete_error = poison || (data_merge && host_data_poison) || data_error_host;
+  assign host_data_completes     = (data_merge || data_fail) && owned;
 
   // ---------------------------------------------------------------------------
   // Snoop decision on this entry
@@ -218,6 +224,7 @@ module cab_tracker_entry
       deferred        <= 1'b0;
       poison          <= 1'b0;
       error           <= 1'b0;
+      data_error      <= 1'b0;
       copies          <= '0;
       cool_first      <= 1'b0;
       cool_second     <= 1'b0;
@@ -239,6 +246,7 @@ module cab_tracker_entry
       deferred        <= 1'b0;
       poison          <= 1'b0;
       error           <= 1'b0;
+      data_error      <= 1'b0;
       copies          <= '0;
       cool_first      <= 1'b0;
       cool_second     <= 1'b0;
@@ -260,6 +268,7 @@ module cab_tracker_entry
       deferred        <= (deferred && !clear_deferred) || set_deferred;
       poison          <= data_merge ? host_data_poison : poison;
       error           <= error || go_error_event || (pull_event && response_pull_error);
+      data_error      <= data_error_host;
       copies          <= copies + 3'(copy_add) - 3'(copy_done);
       cool_first      <= retire;
       cool_second     <= cool_first;
@@ -301,7 +310,9 @@ module cab_tracker_entry
   // Retirement
   // ---------------------------------------------------------------------------
   // An entry retires once no host message can name its CQID any more and
-  // nothing still reads its merge-buffer slot.
+  // nothing still reads its merge-buffer slot. Data with GO-Err retires the
+  // line only after its GO, which still names the CQID, and after a snoop
+  // deferred on it has been answered.
   logic read_done;
   logic write_pulled;
   logic taken_before_evict;
@@ -310,7 +321,8 @@ module cab_tracker_entry
   assign read_done          = read_kind && !req_pending && !data_owed;
   assign write_pulled       = !read_kind && pulled;
   assign taken_before_evict = partial && modified && taken && !evict_sent && !req_pending;
-  assign error_done         = partial && error && !data_owed && !req_pending && !evict_sent;
+  assign error_done         = partial && (error || (data_error && owned)) && !data_owed && !req_pending
+                              && !evict_sent && !deferred;
 
   assign retire = valid && (copies == '0) && !forward_pending && !flight
                   && (read_done || write_pulled || taken_before_evict || error_done);
@@ -326,7 +338,7 @@ module cab_tracker_entry
   assign send_request  = valid && req_pending && !deferred;
   assign forward_ready = valid && forward_pending && !flight;
   assign pull_ready    = valid && pull_pending && !flight;
-  assign replay_ready  = valid && deferred && modified;
+  assign replay_ready  = valid && deferred && (modified || data_error);
   assign slot_release  = !valid && slot_hold;
   assign host_busy     = valid && (req_pending || forward_pending || pull_pending || flight || deferred);
 
@@ -351,10 +363,12 @@ module cab_tracker_entry
   // ---------------------------------------------------------------------------
   // Snoop view
   // ---------------------------------------------------------------------------
-  assign snap_relevant        = valid && !retire && partial && !taken_host && !pulled_host;
-  assign snap_modified        = owned_host && merged_host;
-  assign snap_owned           = owned_host;
-  assign snap_granted_m       = granted_m_host;
+  // A GO in this cycle is left out to keep the H2D Rsp event off this path.
+  // The tracker marks the snapshot stale instead, and the snoop waits.
+  assign snap_relevant        = valid && !retire && partial && !taken_host && !pulled_host && !data_error_host;
+  assign snap_modified        = owned && merged_host;
+  assign snap_owned           = owned;
+  assign snap_granted_m       = granted_m;
   assign snap_forward_pending = forward_pending_host;
   assign snap_current         = snoop_current;
 
