@@ -23,22 +23,22 @@ address is byte address bits 51:6.
 
 The table lists the clock, reset and test pins, all on the west edge.
 
-===================  ===  =====  ==========================================
-Port                 Dir  Width  Function
-===================  ===  =====  ==========================================
-``clk``              in   1      core clock, 1.2 GHz
-``rst_n``            in   1      core reset, active low, asynchronous assert
-``pclk``             in   1      APB clock, 100 MHz, asynchronous to clk
-``presetn``          in   1      APB reset, active low, asynchronous assert
-``test_mode``        in   1      1 in scan shift: APB flops clocked by clk
-``test_scan_en``     in   1      scan enable
-``test_scan_in``     in   12     scan chain inputs
-``test_scan_out``    out  12     scan chain outputs
-``test_mbist_en``    in   1      1 holds every memory collar on the BIST side
-``test_mbist_start`` in   1      rising edge starts the memory BIST
-``test_mbist_done``  out  1      BIST run complete
-``test_mbist_fail``  out  1      some macro failed in the last run
-===================  ===  =====  ==========================================
+====================  ===  =====  ==========================================
+Port                  Dir  Width  Function
+====================  ===  =====  ==========================================
+``clk``               in   1      core clock, 1.2 GHz
+``rst_n``             in   1      core reset, active low, asynchronous assert
+``pclk``              in   1      APB clock, 100 MHz, asynchronous to clk
+``presetn``           in   1      APB reset, active low, asynchronous assert
+``test_mode``         in   1      1 in scan shift: APB flops clocked by clk
+``test_scan_en``      in   1      scan enable
+``test_scan_in``      in   12     scan chain inputs
+``test_scan_out``     out  12     scan chain outputs
+``test_mbist_en``     in   1      1 holds every memory collar on the BIST side
+``test_mbist_start``  in   1      rising edge starts the memory BIST
+``test_mbist_done``   out  1      BIST run complete
+``test_mbist_fail``   out  1      some macro failed in the last run
+====================  ===  =====  ==========================================
 
 2.2 AXI4 slave
 --------------
@@ -275,8 +275,9 @@ on the state of the line's entry.
 Line state in the block                SnpInv, SnpData            SnpCur
 =====================================  =========================  =============
 no entry, read, full-line write,       RspIHitI (00100)           RspIHitI
-partial write not yet granted, or
-taken by an earlier snoop
+partial write not yet granted,
+taken by an earlier snoop, or whose
+GO_WritePull has arrived
 partial write granted GO-E, data       RspIHitSE (00101)          RspVHitV
 not yet merged                                                    (00110)
 partial write granted GO-M, data       waits for the data, then   as modified
@@ -291,7 +292,9 @@ the line is poisoned, after the D2H Rsp. After RspIHitSE the line is
 dropped. The block waits for the RdOwn's data if it is still owed, discards
 it, and then sends RdOwn again under the same CQID. After RspIFwdM the
 line's DirtyEvict is cancelled if it has not been sent, and if it has been
-sent its GO_WritePull is answered with Bogus data. After RspVFwdV the line
+sent and its GO_WritePull has not yet arrived, the GO_WritePull is answered
+with Bogus data. Once a GO_WritePull has arrived, the pull data is valid and
+snoops to the line answer RspIHitI. After RspVFwdV the line
 stays modified, and its DirtyEvict is sent or answered with valid data as if
 no snoop had come. A snoop that waits for the data of a GO-M is answered
 RspIHitI when that data comes with GO-Err, because the line is then an

@@ -47,36 +47,36 @@ section 7.
 The block contains the units below. Each is one module, and the instance
 names are used by the layout scripts.
 
-=====================  ================  ==========================================
-Unit                   Instance          Function
-=====================  ================  ==========================================
-AXI front end          ``u_axi_front``   port registers, AW and AR queues, W skid
-                                         buffer, resource reservation, burst split,
-                                         line arbitration, AXI write into the merge
-                                         buffer
-Request tracker        ``u_tracker``     E entries with line address and state,
-                                         request and snoop search, allocation,
-                                         entry state machine, retirement
-Snoop unit             ``u_snoop``       H2D Req queue, snoop pipeline, decision,
-                                         D2H Rsp, deferred snoops
-Host transmit          ``u_host_tx``     D2H Req and Data selection, D2H credits,
-                                         merge-buffer read port, merge-buffer copy
-Host receive           ``u_host_rx``     H2D Rsp and Data pipelines, descriptor
-                                         copies, host-data merge, ROB write, H2D
-                                         credit returns
-Data lanes             ``u_lanes``       eight 64-bit lanes, each with its ROB bank
-                                         0 and 1 and merge-buffer macros, and the
-                                         byte-valid mask macro
-Read order             ``u_read_order``  read order queue, ROB ring, ready bits,
-                                         R return by ID
-Write order            ``u_write_order`` write order queue, completion counts,
-                                         B return by ID
-APB interface          ``u_apb``         APB4 slave on ``pclk`` and the crossing to
-                                         the core clock
-Register file          ``u_regs``        control and status registers on ``clk``
-Memory BIST            ``u_bist``        March C- controller, broadcast to the
-                                         collars
-=====================  ================  ==========================================
+=====================  =================  ==========================================
+Unit                   Instance           Function
+=====================  =================  ==========================================
+AXI front end          ``u_axi_front``    port registers, AW and AR queues, W skid
+                                          buffer, resource reservation, burst split,
+                                          line arbitration, AXI write into the merge
+                                          buffer
+Request tracker        ``u_tracker``      E entries with line address and state,
+                                          request and snoop search, allocation,
+                                          entry state machine, retirement
+Snoop unit             ``u_snoop``        H2D Req queue, snoop pipeline, decision,
+                                          D2H Rsp, deferred snoops
+Host transmit          ``u_host_tx``      D2H Req and Data selection, D2H credits,
+                                          merge-buffer read port, merge-buffer copy
+Host receive           ``u_host_rx``      H2D Rsp and Data pipelines, descriptor
+                                          copies, host-data merge, ROB write, H2D
+                                          credit returns
+Data lanes             ``u_lanes``        eight 64-bit lanes, each with its ROB bank
+                                          0 and 1 and merge-buffer macros, and the
+                                          byte-valid mask macro
+Read order             ``u_read_order``   read order queue, ROB ring, ready bits,
+                                          R return by ID
+Write order            ``u_write_order``  write order queue, completion counts,
+                                          B return by ID
+APB interface          ``u_apb``          APB4 slave on ``pclk`` and the crossing to
+                                          the core clock
+Register file          ``u_regs``         control and status registers on ``clk``
+Memory BIST            ``u_bist``         March C- controller, broadcast to the
+                                          collars
+=====================  =================  ==========================================
 
 Every macro sits behind one ``cab_sram`` wrapper that holds its BIST collar.
 Clock gates, synchronizers, the reset synchronizer and the test clock mux
@@ -188,40 +188,42 @@ id         22:17  AXI ID
 
 Each entry holds the fields below in flip-flops.
 
-==============  =====  =====================================================
-Field           Bits   Meaning
-==============  =====  =====================================================
-valid           1      entry in use
-line            46     line address (bits 51:6)
-kind            2      read, full-line write, partial write
-slot            7      merge-buffer slot (writes)
-req_pending     1      a D2H request is waiting to be sent
-owned           1      GO-E or GO-M has been received for the current RdOwn
-granted_m       1      that GO was GO-M
-data_owed       1      the RdOwn's data has not arrived
-merged          1      host data merged into the line
-modified        1      owned and merged, so the block holds the only copy
-evict_sent      1      DirtyEvict sent, GO_WritePull awaited
-taken           1      a SnpInv or SnpData took the line away
-discard         1      the data still owed belongs to a dropped RdOwn
-pull_pending    1      GO_WritePull received, D2H Data to send
-pull_uqid       12     UQID for that D2H Data
-fwd_pending     1      snoop forward data to send
-snoop_deferred  1      a snoop waits for the data of a GO-M
-snoop_opcode    2      opcode of the deferred snoop
-snoop_uqid      12     UQID of the forwarded or deferred snoop
-poison          1      the line's data came with Poison
-error           1      GO-Err on this line
-data_error      1      the RdOwn's data came with GO-Err
-copies          3      merge-buffer copies still to read the slot
-==============  =====  =====================================================
+===============  =====  ====================================================
+Field            Bits   Meaning
+===============  =====  ====================================================
+valid            1      entry in use
+line             46     line address (bits 51:6)
+kind             2      read, full-line write, partial write
+slot             7      merge-buffer slot (writes)
+req_pending      1      a D2H request is waiting to be sent
+data_owed        1      the data of a RdCurr or RdOwn has not arrived
+owned            1      GO-E or GO-M has been received for the current RdOwn
+granted_m        1      that GO was GO-M
+merged           1      host data merged into the line
+evict_sent       1      DirtyEvict sent
+taken            1      a SnpInv or SnpData took the line away
+discard          1      the data still owed belongs to a dropped RdOwn
+pull_pending     1      GO_WritePull received, pull data not yet sent
+pull_uqid        12     UQID for the pull data
+pulled           1      pull data sent
+forward_pending  1      snoop forward data to send
+flight           1      D2H Data picked and not yet sent
+deferred         1      a snoop waits for the data of a GO-M
+snoop_current    1      the deferred or forwarded snoop is a SnpCur
+snoop_uqid       12     UQID of the forwarded or deferred snoop
+poison           1      the line's data came with Poison
+error            1      GO with an error state, or GO_ERR_WritePull
+data_error       1      the RdOwn's data came with GO-Err
+copies           3      merge-buffer copies still to read the slot
+slot_hold        1      the merge-buffer slot is not yet returned
+cool_first       1      retired one cycle ago
+cool_second      1      retired two cycles ago
+===============  =====  ====================================================
 
-The modified state is not stored. It is derived as owned and merged without
-error. A deferred snoop keeps one opcode bit (SnpCur or not), because SnpInv
-and SnpData are decided alike. Each entry also holds a few bookkeeping flags:
-a request in flight, a pull answered, a merge-buffer slot waiting to be
-returned, and two cooling flags that keep a retired CQID from reuse for
-three cycles.
+The modified state is not stored. It is derived as owned and merged. A
+snoop keeps one opcode bit, because SnpInv and SnpData are decided alike.
+The GO_WritePull counts as received while pull_pending or pulled is set.
+One of the two is set from the GO_WritePull event until the entry retires.
 
 4.2 Host receive pipelines
 --------------------------
@@ -276,25 +278,45 @@ Data (partial)             merged, data_owed cleared, poison from the data
 GO_WritePull (full)        pull_pending, pull_uqid, B completion counted
 GO_WritePull (evict)       pull_pending, pull_uqid
 GO_ERR_WritePull           as GO_WritePull, with error set
-D2H Data sent (pull)       pull_pending cleared; entry retires when
-                           fwd_pending and copies are clear
-D2H Data sent (forward)    fwd_pending cleared; a taken line whose
-                           DirtyEvict was never sent retires
+D2H Data picked            flight set
+D2H Data sent (pull)       pull_pending and flight cleared, pulled set
+D2H Data sent (forward)    forward_pending and flight cleared
 =========================  ==============================================
+
+D2H Data counts as sent when the line is in the lanes' read register, in the
+cycle before it is registered at the pins (section 5). Flags that it clears
+take effect one cycle later, so an entry that it lets retire does so while
+the data is at the pins.
 
 A partial write becomes modified in the cycle that it is both owned and
 merged. In that cycle its B completion is counted and a DirtyEvict is marked
 pending. Data that arrives before the GO is merged at once, and the line is
 not owned until the GO arrives. Several events can name one entry in one
-cycle, and the entry's next state applies all of them. An entry retires when
-no host message can still name its CQID and nothing is pending on it: a read
-when its data is written, a full-line write when its pull data is sent, and a
-partial write when its pull data is sent, when a snoop took it before its
-DirtyEvict was sent and the forward is sent, or when it has error set and no
-data owed, or data_error set and owned. fwd_pending and a non-zero copies
-count hold an entry, and so does a deferred snoop on an entry with
-data_error. A partial write with error set and no data owed retires with
-its B completion counted as an error, and sends no DirtyEvict. Data with
+cycle, and the entry's next state applies all of them.
+
+An entry retires when no host message can still name its CQID and nothing
+still reads its merge-buffer slot. It retires only while copies is zero and
+forward_pending and flight are clear, and then in the cases below.
+
+==========================  ===================================================
+Entry                       Retires
+==========================  ===================================================
+read                        request sent and data arrived
+full-line write             pulled set
+partial write               pulled set
+partial write, taken        modified, taken, DirtyEvict never sent, no request
+before its DirtyEvict       pending, so after the forward has been sent
+partial write with error    error set, or data_error and owned; no data owed,
+                            no request pending, no DirtyEvict sent and no
+                            snoop deferred
+==========================  ===================================================
+
+A taken line whose DirtyEvict was never sent therefore retires only once its
+forward data is at the pins. The merge-buffer slot is returned to its free
+list only after the entry has retired, and the entry is not allocated again
+until the slot is returned and three cycles have passed.
+A partial write with error set and no data owed retires with its B
+completion counted as an error, and sends no DirtyEvict. Data with
 GO-Err is handled like merged data for the B completion, which the second
 of GO and data counts with SLVERR. Such data can arrive before the GO, and
 the entry then waits for the GO, because the GO still names the CQID.
@@ -331,11 +353,17 @@ waits instead. S3 also waits when a host event (the H2D Rsp event in P2,
 the H2D Data event in D4, or a D2H Data sent) names its entry in the
 decision cycle, when no D2H Rsp credit is held, or when it would forward
 while an earlier forward of the entry is still unsent, since both use the
-entry's one snoop UQID. A waiting S3 reads its entry again in the next
-cycle while S2 holds, so one wait costs two cycles and the answer leaves at
-six. S3 finds these events by comparing each CQID with its own entry index.
-Retirements clear bits of the match vector in S2 and S3 as in the request
-path.
+entry's one snoop UQID. A GO_WritePull in P2 is handled like a GO. A
+waiting S3 reads its entry again in the next cycle while S2 holds, so one
+wait costs two cycles and the answer leaves at six. S3 finds these events by
+comparing each CQID with its own entry index.
+
+A retirement clears its bit in the S1 result registered into S2, and in the
+match words held in S2 and S3. S3 can wait for as long as no D2H Rsp credit
+is returned, which is longer than the three-cycle reuse delay, so without
+this a held snoop could decide on an entry that has been allocated to another
+line. A snoop whose entry retired before the decision is decided as one with
+no match.
 
 The decision table below covers every state. After the decision the entry is
 updated in the same cycle.
@@ -344,16 +372,23 @@ updated in the same cycle.
 Entry state                   SnpInv, SnpData      SnpCur           Entry after
 ============================  ===================  ===============  =========================================
 no match, read, full write,   RspIHitI             RspIHitI         unchanged
-RdOwn not yet owned, taken
+RdOwn not yet owned, taken,
+data_error, GO_WritePull
+received
 owned GO-E, not merged        RspIHitSE            RspVHitV         SnpInv/SnpData: owned cleared, taken
                                                                     and discard set
 owned GO-M, not merged        deferred             deferred         snoop_deferred, answered when merged,
                                                                     or RspIHitI after data with GO-Err
 modified, DirtyEvict not      RspIFwdM, forward    RspVFwdV,        SnpInv/SnpData: taken, DirtyEvict
 sent                                               forward          cancelled; SnpCur: unchanged
-modified, DirtyEvict sent     RspIFwdM, forward    RspVFwdV,        SnpInv/SnpData: taken, GO_WritePull
-                                                   forward          answered with Bogus data
+modified, DirtyEvict sent,    RspIFwdM, forward    RspVFwdV,        SnpInv/SnpData: taken, GO_WritePull
+GO_WritePull not received                          forward          answered with Bogus data
 ============================  ===================  ===============  =========================================
+
+A snoop never passes an earlier GO_WritePull to its line, so a snoop that
+finds the GO_WritePull received is ordered behind the write-back. It answers RspIHitI, the entry is left unchanged, and the pull
+data is sent valid. The row for a modified line with its DirtyEvict sent
+applies only before the GO_WritePull.
 
 A forward sends the line from the merge buffer on D2H Data with the snoop's
 UQID, and with Poison when the entry's poison is set. A deferred snoop is
@@ -367,15 +402,19 @@ answered RspIHitI, since an entry with data_error holds no line.
 
 A read that matches a complete write line is served by a copy. A line is
 complete when it is a full-line write, or a modified partial write that no
-snoop has taken. R5 increments the write entry's copies count and queues the
-copy (merge-buffer slot, ROB slot, poison) in a four-place copy queue in
-host transmit. The copy reads the merge buffer when D2H Data leaves the read
-port free and the ROB write port will be free two cycles later, then writes
-the ROB and sets the ready bit. A line with its error flag set is not
-copied. The copies
-count falls when the copy has read the slot. An entry with copies pending
-does not retire, so the slot is not reused under a pending copy. A read that
-matches a write line that is not complete stalls in R5.
+snoop has taken, and only while its GO_WritePull has not been received.
+After the GO_WritePull the host can pass the line to another agent, so a
+later read must see the host's copy. R5 increments the write entry's copies
+count and queues the copy (merge-buffer slot, ROB slot, poison) in a
+four-place copy queue in host transmit. The copy reads the merge buffer when
+D2H Data leaves the read port free and the ROB write port will be free two
+cycles later, then writes the ROB and sets the ready bit. A line with its
+error flag set is not copied. The copies count falls when the copy has read
+the slot. An entry with copies pending does not retire, so the slot is not
+reused under a pending copy. A copy queued before the GO_WritePull still
+completes. A read that matches a write line that is not complete, or whose
+GO_WritePull has been received, stalls in R5 until the entry retires and
+then sends RdCurr.
 
 5. Host Transmit
 ================
@@ -402,7 +441,7 @@ so no mask between the two is needed.
 D2H Data takes five cycles from the pick to the pins: pick, UQID and slot
 selection, merge-buffer address, macro read, port register. An entry has at
 most one D2H Data in flight, and its pending flag clears when the data
-reaches the port register. Forwards go first, and pulls are picked from a
+reaches the lanes' read register, in the cycle before the port register. Forwards go first, and pulls are picked from a
 rotating start. A pull for a taken line sends Bogus data, read from the
 entry's taken flag at selection. Each D2H channel has a credit counter, which
 counts returns from the first cycle out of reset and is decremented by every
@@ -421,16 +460,16 @@ bits 64i+63 to 64i, its ROB bank 0 and bank 1 macros and its merge-buffer
 macro, so each lane's data runs straight from its north pins to its south
 pins. The mask macro holds the 64 strobes of each merge-buffer slot.
 
-============  =========================  =============================
-Port          User                       Priority
-============  =========================  =============================
-MB write      host merge (D4), AXI write host merge first
-MB read       D2H Data, copy             D2H Data first
-Mask write    AXI write                  only user
-Mask read     host merge (D2)            only user
-ROB write     host data (D4), copy       host data first
-ROB read      R return                   only user
-============  =========================  =============================
+============  ===========================  =============================
+Port          User                         Priority
+============  ===========================  =============================
+MB write      host merge (D4), AXI write   host merge first
+MB read       D2H Data, copy               D2H Data first
+Mask write    AXI write                    only user
+Mask read     host merge (D2)              only user
+ROB write     host data (D4), copy         host data first
+ROB read      R return                     only user
+============  ===========================  =============================
 
 Every macro output is registered in the next cycle beside the macro. The
 macro's read takes 218 ps, or 240 ps with the 10% derate of its typical-only

@@ -144,6 +144,17 @@ module cab_tracker
     return index_value;
   endfunction
 
+  // Checks only
+  function automatic logic line_held(input logic [ENTRIES-1:0] valid, input logic [ENTRIES-1:0][LINE_W-1:0] lines,
+                                     input logic [LINE_W-1:0] line);
+    logic held;
+    held = 1'b0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      held = held | (valid[index] && (lines[index] == line));
+    end
+    return held;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Entry array
   // ---------------------------------------------------------------------------
@@ -726,10 +737,10 @@ module cab_tracker
   assign snap_current         = snapshot[SNAP_W-6];
   assign snap_uqid            = snapshot[UQID_W-1:0];
 
-  // A GO on the entry in the cycle that its state was read is missing from
-  // that state, so S3 waits and reads it again. So does any host event on
-  // the S3 entry in the decision cycle. Both compare the CQID with the
-  // stage's index rather than decode it across the array.
+  // A GO or GO_WritePull on the entry in the cycle that its state was read
+  // is missing from that state, so S3 waits and reads it again. So does any
+  // host event on the S3 entry in the decision cycle. Both compare the CQID
+  // with the stage's index rather than decode it across the array.
   logic [CQID_W-1:0] s2_index;
   logic [CQID_W-1:0] s3_index;
   logic [CQID_W-1:0] snapshot_index;
@@ -754,7 +765,7 @@ module cab_tracker
         s3_any   <= s2_any;
       end
       if (s2_advance || s3_refresh) begin
-        s3_stale <= snapshot_any && rsp_event && rsp_go_owned && (rsp_cqid == snapshot_index);
+        s3_stale <= snapshot_any && rsp_event && (rsp_go_owned || rsp_pull) && (rsp_cqid == snapshot_index);
       end
     end
   end
@@ -805,6 +816,16 @@ module cab_tracker
   assert property (@(posedge clk) disable iff (!rst_n)
     !r5_allocate || !(|(entry_valid & allocate_grant)))
     else $error("allocation of a valid entry");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !r5_allocate || !line_held(entry_valid, entry_line, r5_line))
+    else $error("allocation of a line that a valid entry holds");
+
+  // A line is written only at allocation, and an entry is free for three
+  // cycles before it, so an entry that S2 and S3 find valid in every cycle
+  // still holds the line that S1 matched when S3 decides.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ((s2_match | s3_match) & ~entry_valid) == '0)
+    else $error("snoop stage names an entry that no longer holds its line");
 
   // Host messages name valid entries only
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -344,7 +344,9 @@ module cab_tracker_entry
 
   // A line is complete for a copy when it is a full-line write, or a
   // partial write that holds the only copy and has not been snooped away.
-  assign copyable = valid && !retire && (copies != 3'd7) && !error
+  // Once the GO_WritePull has arrived the host may hand the line on, so a
+  // later read must go to the host instead.
+  assign copyable = valid && !retire && (copies != 3'd7) && !error && !pull_pending && !pulled
                     && ((kind == REQ_WRITE_FULL) || (partial && modified && !taken));
 
   // Request codes: RdCurr, ItoMWr, RdOwn, DirtyEvict
@@ -363,9 +365,12 @@ module cab_tracker_entry
   // ---------------------------------------------------------------------------
   // Snoop view
   // ---------------------------------------------------------------------------
-  // A GO in this cycle is left out to keep the H2D Rsp event off this path.
-  // The tracker marks the snapshot stale instead, and the snoop waits.
-  assign snap_relevant        = valid && !retire && partial && !taken_host && !pulled_host && !data_error_host;
+  // A GO or GO_WritePull in this cycle is left out to keep the H2D Rsp
+  // event off this path. The tracker marks the snapshot stale instead, and
+  // the snoop waits. A snoop behind the GO_WritePull finds the line already
+  // handed back, so it answers RspIHitI and the pull data stays valid.
+  assign snap_relevant        = valid && !retire && partial && !taken_host && !pull_pending && !pulled
+                                && !data_error_host;
   assign snap_modified        = owned && merged_host;
   assign snap_owned           = owned;
   assign snap_granted_m       = granted_m;
