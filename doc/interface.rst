@@ -394,8 +394,9 @@ write without an error, or a partial write that is merged, owned and not
 taken by a snoop, and only while the write's GO_WritePull has not arrived.
 The read returns the write's line, with the host's bytes merged for a
 partial write, and with SLVERR if the line is poisoned. A read that matches
-a write line in any other state waits until the write's entry retires, and
-then sends RdCurr.
+a write line in any other state waits. It is served by a copy as soon as the
+line reaches a state above, and otherwise sends RdCurr once the write's
+entry has retired.
 
 6. Registers
 ============
