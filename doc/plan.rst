@@ -137,12 +137,13 @@ R5       allocate             entry allocated, or the path stalls
 R6       D2H Req              request selected and registered at the pins
 =======  ===================  ===============================================
 
-AW, AR and W each have a two-place port register, and each ready is
+AW, AR and W each have a two-place port register drained by a registered
+pointer, so that the valid input reaches only a few flags, and each ready is
 registered from the next state, so a port can take a transfer every cycle.
 A write line is granted in R1 only when its W beat and a free merge-buffer
 slot are present and the following cycle is not taken by a host merge. Its
-merge-buffer and mask write is driven straight from the W port register in
-the grant cycle, so the 512 data bits are not registered again and the line
+merge-buffer and mask write is driven from the W port register, through
+its 2:1 place select, in the grant cycle, so the 512 data bits are not registered again and the line
 is written one cycle before it is presented. R2 has a spare place, so the
 grant depends only on local registers and not on the ready from the tracker.
 
@@ -489,14 +490,17 @@ with per-ID lists in flip-flops took about 48,000 cells and missed the clock
 by 335 ps, against about 16,400 cells that meet it.
 
 R sends beats in ring order as their ready bits are set. Five read-order
-words are read ahead, and an R output queue of the port register and four
-places covers the five-cycle loop from the ready bit to the pins, so R runs
-every cycle while RREADY is high and nothing is lost when it falls. A slot
+words are read ahead, and an R output queue of two port places, filled and
+drained in turn, and three entries covers the five-cycle loop from the
+ready bit to the pins, so R runs every cycle while RREADY is high and
+nothing is lost when it falls. RREADY moves only the drain pointer and the
+valid flags, and every place loads from registered state. A slot
 is freed one cycle after its beat is accepted. Each write burst has a
 countdown of its lines, decremented by up to two completions a cycle and
 cleared for an unsupported burst when its last W beat is dropped, and an
-error flag. B is sent when the oldest burst's count reaches zero, and can go
-every cycle.
+error flag, and a finished flag set when its count reaches zero. B is sent
+one cycle after the oldest burst's finished flag is set, and can go every
+cycle.
 
 In-order return makes a younger ID wait behind an older slow line. This
 costs latency, not throughput, while completions stay within about 110

@@ -204,18 +204,20 @@ module cab_axi_front
   logic                  split_write_valid;
   logic [LINE_W-1:0]     split_write_line;
   logic [7:0]            split_write_left;
+  logic                  split_write_last;
   logic [ID_W-1:0]       split_write_id;
   logic [BURST_W-1:0]    split_write_burst;
   logic                  split_write_unsupported;
 
   logic grant_read;
   logic grant_write;
+  logic choose_write;
   logic drop_beat;
   logic split_read_open;
   logic split_write_open;
 
   assign split_read_open  = !split_read_valid || (grant_read && split_read_left == '0);
-  assign split_write_open = !split_write_valid || ((grant_write || drop_beat) && split_write_left == '0);
+  assign split_write_open = !split_write_valid || ((grant_write || drop_beat) && split_write_last);
 
   // A supported read needs its whole ROB run; an unsupported one needs only
   // its order word and never enters the split register.
@@ -258,7 +260,8 @@ module cab_axi_front
 
   assign read_line_ready  = split_read_valid;
   assign write_line_ready = split_write_valid && !split_write_unsupported && w_valid && slot_valid && !host_merge;
-  assign grant_write      = issue_open && write_line_ready && (!read_line_ready || prefer_write);
+  assign choose_write     = write_line_ready && (!read_line_ready || prefer_write);
+  assign grant_write      = issue_open && choose_write;
   assign grant_read       = issue_open && read_line_ready && !grant_write;
   assign drop_beat        = split_write_valid && split_write_unsupported && w_valid;
   assign w_take           = grant_write || drop_beat;
@@ -325,9 +328,11 @@ module cab_axi_front
       split_write_id          <= aw_id;
       split_write_burst       <= aw_word;
       split_write_unsupported <= aw_unsupported;
+      split_write_last        <= aw_len == '0;
     end else if (grant_write || drop_beat) begin
       split_write_line[5:0] <= split_write_line[5:0] + 1'b1;
       split_write_left      <= split_write_left - 1'b1;
+      split_write_last      <= split_write_left == 8'd1;
     end
   end
 
@@ -356,7 +361,9 @@ module cab_axi_front
   assign issue_open  = !spare_valid;
   assign main_open   = !req_valid || req_ready;
 
-  assign issue_line = grant_write
+  // The line is chosen without issue_open, which keeps its wide select off
+  // the grant that decides the AW acceptance.
+  assign issue_line = choose_write
                     ? {write_kind, split_write_line, split_write_id, {1'b0, slot_index}, split_write_burst}
                     : {REQ_READ, split_read_line, split_read_id, split_read_slot, split_read_burst};
 
@@ -396,7 +403,7 @@ module cab_axi_front
       event_unsupported <= 1'b0;
       axi_empty         <= 1'b0;
     end else begin
-      w_drop_done_valid <= drop_beat && split_write_left == '0;
+      w_drop_done_valid <= drop_beat && split_write_last;
       event_unsupported <= (ar_take && ar_unsupported) || (aw_take && aw_unsupported);
       axi_empty         <= !aw_valid
                         && !ar_valid
@@ -441,6 +448,10 @@ module cab_axi_front
   request_held : assert property (
     @(posedge clk) disable iff (!rst_n)
     !$past(rst_n && req_valid && !req_ready) || (req_valid && request == $past(request))
+  );
+
+  write_last_flag : assert property (
+    @(posedge clk) disable iff (!rst_n) !split_write_valid || split_write_last == (split_write_left == '0)
   );
 
   read_run_reserved : assert property (

@@ -20,8 +20,12 @@ module cab_out_queue #(
   output logic             empty
 );
 
-  localparam int POINTER_W = $clog2(DEPTH);
+  // Two port places and DEPTH - 1 entries hold DEPTH + 1 responses.
+  localparam int ENTRIES   = DEPTH - 1;
+  localparam int POINTER_W = $clog2(ENTRIES);
   localparam int COUNT_W   = $clog2(DEPTH + 2);
+  localparam int SLICE_W   = 8;
+  localparam int SLICES    = (WIDTH + SLICE_W - 1) / SLICE_W;
 
   // ---------------------------------------------------------------------------
   // Reservations
@@ -45,16 +49,59 @@ module cab_out_queue #(
   assign empty = (used == '0);
 
   // ---------------------------------------------------------------------------
+  // Port places
+  // ---------------------------------------------------------------------------
+  // The two port places are filled and drained in turn. out_ready moves only
+  // the drain pointer and the valid flags; a place loads from registered
+  // state alone, so the wide enables never wait for the port.
+  logic [1:0]           place_valid;
+  logic [1:0]           place_valid_next;
+  logic                 fill;
+  logic                 drain;
+  logic                 drain_next;
+  logic [SLICES-1:0]    drain_copy;
+  logic                 load;
+  logic [COUNT_W-1:0]   count;
+
+  assign load       = !place_valid[fill] && (count != '0 || push);
+  assign drain_next = drain ^ leave;
+
+  always_comb begin
+    for (int place = 0; place < 2; place++) begin
+      place_valid_next[place] = (place_valid[place] && !(leave && drain == place[0]))
+                             || (load && fill == place[0]);
+    end
+  end
+
+  // Every slice of the port data has its own copy of the drain pointer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_valid <= '0;
+      fill        <= 1'b0;
+      drain       <= 1'b0;
+      drain_copy  <= '0;
+      out_valid   <= 1'b0;
+    end else begin
+      place_valid <= place_valid_next;
+      out_valid   <= place_valid_next[drain_next];
+      if (load) begin
+        fill <= !fill;
+      end
+      if (leave) begin
+        drain      <= !drain;
+        drain_copy <= ~drain_copy;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Entry pointers
   // ---------------------------------------------------------------------------
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] write_pointer;
-  logic [COUNT_W-1:0]   count;
-  logic                 load;
   logic                 from_entry;
   logic                 to_entry;
 
-  assign load       = !out_valid || out_ready;
   assign from_entry = load && (count != '0);
   assign to_entry   = push && !(load && count == '0);
 
@@ -65,10 +112,10 @@ module cab_out_queue #(
       count         <= '0;
     end else begin
       if (from_entry) begin
-        read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_pointer <= (read_pointer == POINTER_W'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
       end
       if (to_entry) begin
-        write_pointer <= (write_pointer == POINTER_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        write_pointer <= (write_pointer == POINTER_W'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (from_entry != to_entry) begin
         count <= to_entry ? count + 1'b1 : count - 1'b1;
@@ -79,9 +126,9 @@ module cab_out_queue #(
   // ---------------------------------------------------------------------------
   // Entries
   // ---------------------------------------------------------------------------
-  logic [WIDTH-1:0] entry [DEPTH];
+  logic [WIDTH-1:0] entry [ENTRIES];
 
-  for (genvar place = 0; place < DEPTH; place++) begin : gen_entry
+  for (genvar place = 0; place < ENTRIES; place++) begin : gen_entry
 
     logic             write_enable;
     logic [WIDTH-1:0] value;
@@ -117,33 +164,45 @@ module cab_out_queue #(
   end
 
   // ---------------------------------------------------------------------------
-  // Output port register
+  // Port registers
   // ---------------------------------------------------------------------------
+  // An empty place takes the queue head in every cycle, and its valid flag
+  // says whether that was a response.
+  logic [WIDTH-1:0] place_input;
+  logic [WIDTH-1:0] place_data [2];
+
+  assign place_input = (count != '0) ? entry[read_pointer] : push_data;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (load) begin
-      out_valid <= (count != '0) || push;
+    for (int place = 0; place < 2; place++) begin
+      if (!place_valid[place]) begin
+        place_data[place] <= place_input;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (from_entry) begin
-      out_data <= entry[read_pointer];
-    end else if (load && push) begin
-      out_data <= push_data;
-    end
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+
+    localparam int LOW  = slice * SLICE_W;
+    localparam int HIGH = (LOW + SLICE_W < WIDTH) ? LOW + SLICE_W - 1 : WIDTH - 1;
+
+    assign out_data[HIGH:LOW] = drain_copy[slice] ? place_data[1][HIGH:LOW] : place_data[0][HIGH:LOW];
+
   end
 
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
   push_reserved : assert property (
-    @(posedge clk) disable iff (!rst_n) !to_entry || count < COUNT_W'(DEPTH) || from_entry
+    @(posedge clk) disable iff (!rst_n) !to_entry || count < COUNT_W'(ENTRIES) || from_entry
   );
 
   reserve_within_space : assert property (
     @(posedge clk) disable iff (!rst_n) !reserve || space
+  );
+
+  drain_copies_agree : assert property (
+    @(posedge clk) disable iff (!rst_n) drain_copy == {SLICES{drain}}
   );
 
   if (!GATED) begin : gen_scan_unused

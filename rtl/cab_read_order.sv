@@ -142,7 +142,8 @@ module cab_read_order
     end
   end
 
-  assign ar_word_valid = words_held != (BURST_W + 1)'(BURSTS);
+  // The count never passes BURSTS, so its top bit alone marks a full queue.
+  assign ar_word_valid = !words_held[BURST_W];
   assign ar_word       = word_tail;
 
   // ---------------------------------------------------------------------------

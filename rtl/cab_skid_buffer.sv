@@ -16,57 +16,86 @@ module cab_skid_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-  logic             take;
-  logic             main_open;
-  logic             spare_valid_next;
+  localparam int SLICE_W = 32;
+  localparam int SLICES  = (WIDTH + SLICE_W - 1) / SLICE_W;
 
-  assign take      = in_valid && in_ready;
-  assign main_open = !out_valid || out_ready;
+  logic              take;
+  logic              leave;
+  logic [1:0]        place_valid;
+  logic [1:0]        place_valid_next;
+  logic              fill;
+  logic              drain;
+  logic              drain_next;
+  logic [SLICES-1:0] drain_copy;
+
+  assign take       = in_valid && in_ready;
+  assign leave      = out_valid && out_ready;
+  assign drain_next = drain ^ leave;
 
   always_comb begin
-    spare_valid_next = spare_valid;
-    if (main_open) begin
-      spare_valid_next = 1'b0;
-    end else if (take) begin
-      spare_valid_next = 1'b1;
+    for (int place = 0; place < 2; place++) begin
+      place_valid_next[place] = (place_valid[place] && !(leave && drain == place[0]))
+                             || (take && fill == place[0]);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Valid flags and ready
   // ---------------------------------------------------------------------------
-  // The ready is taken from the next state, so a beat offered while the main
-  // place drains is never refused and the port runs every cycle.
+  // The ready is taken from the next state, so a beat offered while a place
+  // drains is never refused and the port runs every cycle. Every slice of
+  // the data has its own copy of the drain pointer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      place_valid <= '0;
+      fill        <= 1'b0;
+      drain       <= 1'b0;
+      drain_copy  <= '0;
       out_valid   <= 1'b0;
-      spare_valid <= 1'b0;
       in_ready    <= 1'b1;
     end else begin
-      if (main_open) begin
-        out_valid <= spare_valid || take;
+      place_valid <= place_valid_next;
+      out_valid   <= place_valid_next[drain_next];
+      in_ready    <= !(&place_valid_next) && !block;
+      if (take) begin
+        fill <= !fill;
       end
-      spare_valid <= spare_valid_next;
-      in_ready    <= !spare_valid_next && !block;
+      if (leave) begin
+        drain      <= !drain;
+        drain_copy <= ~drain_copy;
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Data places
   // ---------------------------------------------------------------------------
+  // An empty place samples the port in every cycle, so the wide enables come
+  // from the valid flags and never from in_valid.
+  logic [WIDTH-1:0] place_data [2];
+
   always_ff @(posedge clk) begin
-    if (main_open) begin
-      if (spare_valid) begin
-        out_data <= spare_data;
-      end else if (take) begin
-        out_data <= in_data;
+    for (int place = 0; place < 2; place++) begin
+      if (!place_valid[place]) begin
+        place_data[place] <= in_data;
       end
     end
-    if (take && !main_open) begin
-      spare_data <= in_data;
-    end
   end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+
+    localparam int LOW  = slice * SLICE_W;
+    localparam int HIGH = (LOW + SLICE_W < WIDTH) ? LOW + SLICE_W - 1 : WIDTH - 1;
+
+    assign out_data[HIGH:LOW] = drain_copy[slice] ? place_data[1][HIGH:LOW] : place_data[0][HIGH:LOW];
+
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  drain_copies_agree : assert property (
+    @(posedge clk) disable iff (!rst_n) drain_copy == {SLICES{drain}}
+  );
 
 endmodule

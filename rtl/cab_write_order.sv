@@ -54,34 +54,6 @@ module cab_write_order
   // B is answered in the order of acceptance, so the words form one queue in
   // the macro. A word holds the ID alone; the line count and the unsupported
   // flag start the burst's counter and error flag.
-  logic [BURST_W-1:0]    word_tail;
-  logic [BURST_W-1:0]    word_head;
-  logic [BURST_W:0]      words_held;
-  logic [BURST_W:0]      words_pushed;
-  logic                  pop;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_tail  <= '0;
-      word_head  <= '0;
-      words_held <= '0;
-    end else begin
-      if (aw_push) begin
-        word_tail <= word_tail + 1'b1;
-      end
-      if (pop) begin
-        word_head <= word_head + 1'b1;
-      end
-      if (aw_push != pop) begin
-        words_held <= aw_push ? words_held + 1'b1 : words_held - 1'b1;
-      end
-    end
-  end
-
-  assign aw_word_valid = words_held != (BURST_W + 1)'(BURSTS);
-  assign aw_word       = word_tail;
-
-  // Push stage
   logic                  push_valid;
   logic [ID_W-1:0]       push_id;
   logic [BURST_W-1:0]    push_burst;
@@ -98,19 +70,39 @@ module cab_write_order
 
   always_ff @(posedge clk) begin
     push_id          <= aw_push_id;
-    push_burst       <= word_tail;
     push_lines       <= aw_push_lines;
     push_unsupported <= aw_push_unsupported;
   end
 
-  // The oldest burst may be answered only once its counter has been set
+  // The tail and the count follow the push stage, a cycle behind aw_push, so
+  // that the late acceptance in the front end reaches one register here. The
+  // word offered to the front end and the full test add the push in flight.
+  logic [BURST_W-1:0]    word_tail;
+  logic [BURST_W-1:0]    word_head;
+  logic [BURST_W:0]      words_held;
+  logic                  pop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      words_pushed <= '0;
-    end else if (push_valid != pop) begin
-      words_pushed <= push_valid ? words_pushed + 1'b1 : words_pushed - 1'b1;
+      word_tail  <= '0;
+      word_head  <= '0;
+      words_held <= '0;
+    end else begin
+      if (push_valid) begin
+        word_tail <= word_tail + 1'b1;
+      end
+      if (pop) begin
+        word_head <= word_head + 1'b1;
+      end
+      if (push_valid != pop) begin
+        words_held <= push_valid ? words_held + 1'b1 : words_held - 1'b1;
+      end
     end
   end
+
+  assign push_burst    = word_tail;
+  assign aw_word       = word_tail + BURST_W'(push_valid);
+  assign aw_word_valid = !words_held[BURST_W] && !(push_valid && words_held == (BURST_W + 1)'(BURSTS - 1));
 
   // ===========================================================================
   // Completion counts
@@ -118,11 +110,13 @@ module cab_write_order
   logic [BEAT_W:0]       remaining [BURSTS];
   logic [BURSTS-1:0]     burst_error;
   logic [BURSTS-1:0]     finished;
+  logic [BURSTS-1:0]     pop_select;
   logic [BURSTS-1:0]     push_select;
   logic [BURSTS-1:0]     drop_select;
   logic [BURSTS-1:0]     done_first;
   logic [BURSTS-1:0]     done_second;
 
+  cab_decoder #(.WIDTH(BURST_W)) u_pop_select  (.enable(pop),               .index(word_head),         .select(pop_select));
   cab_decoder #(.WIDTH(BURST_W)) u_push_select (.enable(push_valid),        .index(push_burst),        .select(push_select));
   cab_decoder #(.WIDTH(BURST_W)) u_drop_select (.enable(w_drop_done_valid), .index(w_drop_done_burst), .select(drop_select));
   cab_decoder #(.WIDTH(BURST_W)) u_done_first  (.enable(wr_done0_valid),    .index(wr_done0_burst),    .select(done_first));
@@ -158,9 +152,24 @@ module cab_write_order
     end
   end
 
-  always_comb begin
-    for (int burst = 0; burst < BURSTS; burst++) begin
-      finished[burst] = remaining[burst] == '0;
+  // A burst is finished from the completion that takes its counter to zero
+  // until its B is popped. The flag is a register, so the B selection reads
+  // one bit per burst and never waits for a counter compare.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished <= '0;
+    end else begin
+      for (int burst = 0; burst < BURSTS; burst++) begin
+        if (pop_select[burst] || push_select[burst]) begin
+          finished[burst] <= 1'b0;
+        end else if (drop_select[burst]) begin
+          finished[burst] <= 1'b1;
+        end else if (done_first[burst] && done_second[burst]) begin
+          finished[burst] <= remaining[burst] == (BEAT_W + 1)'(2);
+        end else if (done_first[burst] || done_second[burst]) begin
+          finished[burst] <= remaining[burst] == (BEAT_W + 1)'(1);
+        end
+      end
     end
   end
 
@@ -168,12 +177,27 @@ module cab_write_order
   // B selection
   // ===========================================================================
   logic                  answer_space;
+  logic [BURST_W-1:0]    word_after_head;
   logic                  head_finished;
   logic                  head_error;
 
-  assign head_finished = finished[word_head];
-  assign head_error    = burst_error[word_head];
-  assign pop           = words_pushed != '0 && head_finished && answer_space;
+  // The head's flag is read a cycle ahead into a register, from the burst
+  // after the head when it pops, so that the 128-way selection stays off the
+  // pop path. B leaves one cycle later; a flag falls only at its own pop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_after_head <= BURST_W'(1);
+      head_finished   <= 1'b0;
+    end else begin
+      if (pop) begin
+        word_after_head <= word_after_head + 1'b1;
+      end
+      head_finished <= pop ? finished[word_after_head] : finished[word_head];
+    end
+  end
+
+  assign head_error = burst_error[word_head];
+  assign pop        = head_finished && answer_space;
 
   // ===========================================================================
   // Order queue memory
@@ -251,7 +275,7 @@ module cab_write_order
   );
 
   assign axi_bresp  = answer_error ? AXI_RESP_SLVERR : AXI_RESP_OKAY;
-  assign write_idle = words_held == '0 && answers_empty;
+  assign write_idle = words_held == '0 && answers_empty && !push_valid;
 
   // ===========================================================================
   // Unused bits
@@ -279,13 +303,21 @@ module cab_write_order
     @(posedge clk) disable iff (!rst_n) !wr_done1_valid || remaining_second != '0
   );
 
+  after_head_follows : assert property (
+    @(posedge clk) disable iff (!rst_n) word_after_head == word_head + 1'b1
+  );
+
+  finished_at_zero : assert property (
+    @(posedge clk) disable iff (!rst_n) !head_finished || remaining[word_head] == '0
+  );
+
   completion_after_push : assert property (
     @(posedge clk) disable iff (!rst_n)
     !push_valid || (!(wr_done0_valid && wr_done0_burst == push_burst) && !(wr_done1_valid && wr_done1_burst == push_burst))
   );
 
   word_within_queue : assert property (
-    @(posedge clk) disable iff (!rst_n) !aw_push || words_held < (BURST_W + 1)'(BURSTS)
+    @(posedge clk) disable iff (!rst_n) !aw_push || words_held + (BURST_W + 1)'(push_valid) < (BURST_W + 1)'(BURSTS)
   );
 
 endmodule
