@@ -181,3 +181,48 @@ Changes made after the reviews are listed with the case that they create.
        the clock by 335 ps. Throughput is measured with host latencies up to
        96 cycles.
      - ``order``; ``workload``
+
+4. Protocol Model Findings
+==========================
+
+The message and pipeline models of the protocol found the cases below in
+the plan's rules. Each fix is in the specification and the RTL, and each
+counterexample is a directed case of the testbench.
+
+.. list-table:: Findings of the protocol models
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - A SnpInv ordered behind a GO_WritePull is answered RspIFwdM, and the
+       pull data that the host has already ordered goes out Bogus.
+     - high
+     - From the GO_WritePull on, a snoop answers RspIHitI and the pull data
+       is valid.
+     - message model; ``snoop`` (model case 1)
+   * - 22
+     - An entry kept alive only by a pending copy serves a new read stale
+       data after another agent has written the line.
+     - high
+     - A copy is made only while the write's GO_WritePull has not arrived.
+     - message model; ``collide`` (model case 2)
+   * - 23
+     - A read entering R5 in the cycle that the earlier entry of its line
+       retires waits for ever, and a snoop held in S3 can decide on a reused
+       entry.
+     - high
+     - A retirement also clears its bit in the search result registered in
+       the same cycle.
+     - pipeline model; ``collide``, ``snoop`` (model cases 3 and 4)
+   * - 24
+     - RdOwn data sent ahead of its GO, with a snoop between them, lets the
+       block merge over another agent's write.
+     - high
+     - Host rule: such data is sent only with no snoop to the line
+       unanswered, and no snoop to the line comes between it and the GO.
+     - message model; ``reissue`` (model case 5)
