@@ -45,7 +45,7 @@ set_memory_limit 65536
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
-read_rtl -top $::env(DESIGN_NAME) -include rtl {*}$::env(VERILOG_FILES)
+read_rtl -top $::env(DESIGN_NAME) -include rtl -parameter ENTRIES=$::env(CAB_ENTRIES) {*}$::env(VERILOG_FILES)
 link_design $::env(DESIGN_NAME)
 
 read_sdc -read_dir constraints -read_dir /opt/signoff $::env(SDC_FILE)

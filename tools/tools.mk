@@ -11,7 +11,7 @@
 # which the flow writes out with absolute paths.
 SYNTHESIZE = PRESERVE_PATHS=1 $(FLOW) vars >/dev/null && \
              . $(OBJECTS)/vars.sh && \
-             NUM_CORES=$(NUM_CORES) gatesyn tools/synth.tcl $(RESULTS) $(REPORTS) \
+             NUM_CORES=$(NUM_CORES) CAB_ENTRIES=$(ENTRIES) gatesyn tools/synth.tcl $(RESULTS) $(REPORTS) \
                2>&1 | tee $(LOGS)/1_2_synthesis.log
 
 # ------------------------------------------------------------------------------
@@ -22,3 +22,14 @@ SYNTHESIZE = PRESERVE_PATHS=1 $(FLOW) vars >/dev/null && \
 export OPENROAD_EXE := $(shell command -v laypnr)
 
 LAYOUT = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
+
+# ==============================================================================
+# Simulation
+# ==============================================================================
+# poppy simulates in four states. The kit's behavioural cell models are read
+# as libraries, so only the cells that a design uses are built.
+CELL_MODELS    := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+SIMULATE       = poppy sim $(addprefix -v ,$(CELL_MODELS))
+
+# Netlists run without the models' timing paths and checks.
+SIMULATE_GATES = $(SIMULATE) -nospecify
