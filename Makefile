@@ -48,9 +48,9 @@ INPUTS_floorplan := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(FLOW_SETUP) 
 INPUTS_place     := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONSTRAINTS) $(FLOW_SETUP) \
                     flow/scan_stitch.tcl flow/read_constraints.tcl flow/write_def.tcl
 INPUTS_cts       := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS) $(FLOW_SETUP) \
-                    flow/cts_pre.tcl flow/cts_post.tcl
+                    flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
 INPUTS_route     := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETUP)
-INPUTS_gds       := $(RESULTS)/5_route.odb $(FLOW_SETUP) flow/write_def.tcl
+INPUTS_gds       := $(RESULTS)/5_route.odb $(FLOW_SETUP)
 
 # Settings that are no file count as inputs too.
 SETTINGS_synth   := ENTRIES=$(ENTRIES)
@@ -93,9 +93,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	$(FLOW) do-route
 	cp $< $@
 
+# The final report writes the DEF, netlist and SPEF; the GDS is merged from
+# the DEF and the kit's cell layouts.
 $(STAMPS)/gds.done: $(STAMPS)/gds.sum
 	$(FLOW) do-finish
-	CAB_DB=$(RESULTS)/6_final.odb CAB_DEF=$(RESULTS)/6_final.def $(LAYOUT) flow/write_def.tcl
+	$(FLOW) do-gds
 	cp $< $@
 
 .PHONY: synth floorplan place cts route gds
@@ -107,11 +109,11 @@ route:     $(STAMPS)/route.done
 gds:       $(STAMPS)/gds.done
 
 # ------------------------------------------------------------------------------
-# Picture and floorplan targets
+# Picture, floorplan targets and route check
 # ------------------------------------------------------------------------------
-# The picture shows the latest layout that has a DEF: final, else placed.
-.PHONY: picture targets
-picture: $(STAMPS)/place.done
+# The picture shows the final layout.
+.PHONY: picture targets check_route
+picture: $(STAMPS)/gds.done
 	QT_QPA_PLATFORM=offscreen CAB_RESULTS=$(RESULTS) CAB_PICTURE=$(REPORTS)/layout.png \
 	  openroad -no_init -exit scripts/picture.tcl
 	@echo "picture: $(REPORTS)/layout.png"
@@ -119,6 +121,13 @@ picture: $(STAMPS)/place.done
 targets: $(STAMPS)/place.done
 	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
 	. $(OBJECTS)/vars.sh && CAB_DB=$(RESULTS)/3_place.odb $(LAYOUT) scripts/check_floorplan.tcl
+
+# Router rules, wiring and slack at both corners of the routed design; what
+# signoff/pending lists is reported and passes.
+check_route: $(STAMPS)/route.done
+	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
+	. $(OBJECTS)/vars.sh && CAB_DB=$(RESULTS)/5_route.odb CAB_SDC=$(RESULTS)/5_route.sdc \
+	  $(LAYOUT) scripts/check_route.tcl
 
 # ==============================================================================
 # Help
@@ -128,6 +137,9 @@ help:
 	@echo "synth floorplan place cts route gds   layout flow, each stage from the last"
 	@echo "picture                               PNG of the latest layout"
 	@echo "targets                               floorplan targets of the placed design"
+	@echo "check_route                           router rules, wiring and slack of the routed design"
+	@echo "xcheck                                no unknown control output after reset (RTL)"
+	@echo "scan_sim                              shift through every scan chain of the placed netlist"
 
 # ==============================================================================
 # Checks
@@ -141,3 +153,35 @@ ci:
 # The protocol models run outside CI.
 model:
 	model/run_models.sh build/model
+
+# ------------------------------------------------------------------------------
+# Reset and scan checks
+# ------------------------------------------------------------------------------
+CHECKS := build/checks
+
+# XCHECK_RTL names another RTL folder to check in place of rtl/.
+XCHECK_RTL   ?= rtl
+XCHECK_FILES := $(wildcard $(XCHECK_RTL)/*_pkg.sv) \
+                $(filter-out %_pkg.sv,$(sort $(wildcard $(XCHECK_RTL)/*.sv))) \
+                model/fakeregfile_128x64.sv tests/xcheck/reset_xcheck_tb.sv
+
+# The scan check reads the database that the last place run left, and never
+# starts one. SCAN_DB names a later database, and SCAN_NETLIST a netlist to
+# check in place of the database.
+SCAN_CHAINS  := 12
+SCAN_SPREAD  := 0.05
+SCAN_DB      ?= $(RESULTS)/3_place.odb
+SCAN_NETLIST ?=
+
+.PHONY: xcheck scan_sim
+xcheck:
+	@mkdir -p $(CHECKS)
+	timeout 300 $(SIMULATE) $(XCHECK_FILES) > $(CHECKS)/xcheck.log 2>&1 || { tail -30 $(CHECKS)/xcheck.log; exit 1; }
+	@grep '^XCHECK' $(CHECKS)/xcheck.log
+	@grep -q '^XCHECK PASS$$' $(CHECKS)/xcheck.log
+
+scan_sim:
+	CAB_LAYOUT="$(LAYOUT)" CAB_SIMULATE_GATES="$(SIMULATE_GATES)" \
+	  CAB_DB=$(SCAN_DB) CAB_RECORD=$(LOGS)/3_3_place_gp.log \
+	  CAB_CHAINS=$(SCAN_CHAINS) CAB_SPREAD=$(SCAN_SPREAD) CAB_NETLIST=$(SCAN_NETLIST) \
+	  CAB_WORK=$(CHECKS)/scan_sim timeout 290 scripts/scan_sim.sh

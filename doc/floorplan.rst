@@ -1,6 +1,6 @@
-=====================================
+======================================
 Ishigaki-CAB: Floorplan and Power Grid
-=====================================
+======================================
 
 1. Outline
 ==========
@@ -66,15 +66,24 @@ Every macro pin is an M4 square of 0.024 um at the macro's edge, and the
 macro's own M4 supply stripes stop 0.024 um further in. A via centred on such
 a pin overhangs towards the stripes and breaks their spacing, so each macro is
 moved by less than one track pitch from its slot, to where its pins lie on M4
-tracks and an M5 track runs 0.012 um outside its pin edge. The router then
-lands its vias outside the macro.
+tracks and an M5 track runs 0.012 um outside its pin edge. The write masks
+put two nets on alternate pins, and the router then also used the M5 track
+just inside the edge, so a strip of M5 from 0.03 to 0.3 um inside each pin
+edge is closed to signal wire. Every via to a macro pin then lands outside
+the macro.
 
 Each macro has a halo of 1.08 um, inside which rows are cut. The channels on
-the pin edges stay open for the BIST collars, the read data registers and
-the hold buffers at the macro inputs. The tracker's cells are not fenced. A
-region that held them to the south centre doubled the wire length of a trial
-netlist, while the timing-driven placer keeps them between the macro rows
-unaided, and the floorplan check reports where they lie.
+the pin edges hold the BIST collars, the read data registers and the hold
+buffers at the macro inputs. Each macro's wrapper is held by a region to the
+half of the channel in front of its pins, or to the whole channel where no
+other macro faces it, as the mask macro's. Without the regions the placer
+took these registers towards their far loads, and their buses crossed other
+macros, over which only M6 runs across, which overflowed global routing.
+
+The tracker's cells are not fenced. A region that held them to the south
+centre doubled the wire length of a trial netlist, while the timing-driven
+placer keeps them between the macro rows unaided, and the floorplan check
+reports where they lie.
 
 3. Pins
 =======
@@ -118,3 +127,48 @@ Total                                                        8.5 mV
 
 The total is 1.2% of the supply, under the 1.5% limit. The straps take 6% of
 the tracks on M5 and M6 and 10% on M7.
+
+5. Placement
+============
+
+The tracker's search and select logic needs more wire per cell than the
+rest, and at a target density of 0.70 global routing overflowed in the
+middle of the die. Cells are therefore spread to a target density of 0.62,
+just above the 0.61 that they need, and the placer swells cells where the
+routes would use more than 80% of the tracks. This leaves room for the clock
+tree, the hold buffers and the repair that follow placement, which add about
+two points of utilization.
+
+6. Clock Tree
+=============
+
+A trunk of four LVT buffers (BUFx12f), at equal steps of at most 50 um along
+the middle band, carries ``clk`` from the west pin to the die centre, where
+the last of them drives the tap net. The trunk is kept as built, and the tree
+builder balances everything below the tap, clock gates included, in LVT
+buffers, with its skew held to 30 ps. A tree built on the tap net and the
+gate outputs alone left the gated branches about 190 ps late, so the builder
+is given the whole clock and keeps the trunk.
+
+The macro clock pins are taken off the net before the tree is built. Each
+macro then gets a buffer of its own beside its pins, fed from the net that
+clocks its read data register's clock gate, so that the macro runs on the
+ungated clock within a gate delay of that register.
+
+Once the tree stands, each scan chain keeps its flops, its first and its
+last, but takes them leaf by leaf of the tree, in the order in which the
+stitch reached each leaf. Links between leaves missed hold by up to the
+skew between them, and the reordering cut the hold buffers at the tree step
+by about half. The constraints are then read again against the built tree,
+and setup and hold are repaired at both corners with a hold margin of 10 ps.
+
+7. Routing
+==========
+
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing keeps a
+quarter of every layer's tracks in reserve for detailed routing, and the run
+is judged there first. It leaves a few dozen gcell edges one track into that
+reserve and none beyond its tracks, and the global router's estimate of the
+fullest area stays under what detailed routing can fill. Before the M5
+strips at the pin edges, detailed routing left 75 violations at macro pins;
+with them it ends with none.

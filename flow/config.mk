@@ -74,7 +74,13 @@ export PDN_TCL             = flow/pdn.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.70
+# The tracker's search and select logic needs more wire per cell than the
+# rest. At a target density of 0.70 the middle of the die overflowed global
+# routing, so cells are spread to 0.62, just above what they need, and the
+# placer swells cells wherever routes would use over 80% of the tracks, to
+# leave room for the tree, the hold buffers and later repair.
+export PLACE_DENSITY          = 0.62
+export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.8
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export PRE_RESIZE_TCL         = flow/read_constraints.tcl
 export PRE_DETAIL_PLACE_TCL   = flow/read_constraints.tcl
@@ -89,6 +95,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/cts_pre.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# Skew is held to the port registers' bar, which also keeps the tree from
+# spending skew on paths. The tree's buffers are LVT like the flops.
+export CTS_ARGS = -max_skew 30 \
+                  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                             BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # ------------------------------------------------------------------------------
 # Finish

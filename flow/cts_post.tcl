@@ -3,21 +3,55 @@
 # ==============================================================================
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------------------
-# Each macro gets a leaf buffer of its own, beside the one that clocks its
-# wrapper's registers and fed from the same net, so that it is clocked with
-# those registers. Its clock pins (25 fF each) then load no register's leaf.
-set leaf_of {}
-foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-      dict set leaf_of [[$iterm getInst] getName] $net
+# Each macro is clocked from the net that feeds the clock gate of its read
+# data register, by a buffer of its own beside its pins. The macro then runs
+# on the ungated clock, within a gate delay of the register that takes its
+# data, and its 50 fF of clock pins load no register's leaf.
+proc clock_pin_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
     }
   }
+  return ""
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# From a register's clock net up through the tree's buffers, to the input of
+# the first clock gate, or of the leaf buffer if no gate lies above.
+proc ungated_net_above {net} {
+  set leaf_input ""
+  while {[set driver [driver_of $net]] ne ""} {
+    set gate_clock [clock_pin_of $driver]
+    if {$gate_clock ne ""} {
+      return [$gate_clock getNet]
+    }
+    if {[lsearch -exact $::clock_trunk $driver] >= 0} break
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+        break
+      }
+    }
+    if {$leaf_input eq ""} {
+      set leaf_input $input
+    }
+    set net $input
+  }
+  return $leaf_input
 }
 
 set macro_pins {}
@@ -25,41 +59,45 @@ foreach iterm $::macro_clock_pins {
   dict lappend macro_pins [$iterm getInst] $iterm
 }
 
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set index 0
 dict for {macro pins} $macro_pins {
-  regsub {.u_macro$} [$macro getName] "" wrapper
-  set leaf ""
-  dict for {name net} $leaf_of {
-    if {[string first $wrapper $name] == 0} {
-      set leaf $net
-      break
+  set source ""
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set register_clock [clock_pin_of [$load getInst]]
+      if {$register_clock ne "" && [$register_clock getNet] ne "NULL"} {
+        set source [ungated_net_above [$register_clock getNet]]
+        break
+      }
     }
+    if {$source ne ""} break
   }
-  if {$leaf eq ""} {
-    utl::error FLW 952 "no register of [$macro getName]'s wrapper is on the clock tree"
-  }
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_buffer [$iterm getInst]
-    }
+  if {$source eq ""} {
+    utl::error FLW 952 "no register on the clock tree takes the read data of [$macro getName]"
   }
 
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "macro_clock_buffer_$index"]
+  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
   set net    [odb::dbNet_create $block "macro_clock_$index"]
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {
     $iterm connect $net
   }
 
+  # Beside the pins, just outside the halo
+  set pin_box [[lindex $pins 0] getBBox]
   set box [$macro getBBox]
-  set x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + 2000 : [$box xMin] - 2000}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setLocation $x $y
+  set x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + round(1.5 * $dbu) \
+                                          : [$box xMin] - round(1.5 * $dbu) - [$buffer_master getWidth]}]
+  $buffer setLocation $x [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   incr index
 }
-utl::info FLW 951 "clock tree: $index macros on leaf buffers of their own"
+utl::info FLW 951 "clock tree: $index macros hung on the register tree"
+
+source flow/scan_reorder.tcl
 
 # ------------------------------------------------------------------------------
 # Constraints after the tree
@@ -79,3 +117,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# The flow's report of this stage predates the repair.
+report_metrics 4 "cts final"

@@ -44,6 +44,79 @@ foreach role [dict keys $placed] {
 }
 
 # ------------------------------------------------------------------------------
+# Pin edges
+# ------------------------------------------------------------------------------
+# The M5 tracks just inside a pin edge are closed to signal wire. Where two
+# nets take alternate pins, as the write masks do, the router put vias there,
+# and their M4 landings broke the spacing to the macro's own supply stripes.
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set edge_gap   [expr {round(0.03 * $dbu)}]
+set edge_depth [expr {round(0.30 * $dbu)}]
+foreach role [dict keys $placed] {
+  set macro [$block findInst [dict get $placed $role]]
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "MY"} {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $edge_depth}] [$box yMin] \
+                                        [expr {[$box xMax] - $edge_gap}] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMin] + $edge_gap}] [$box yMin] \
+                                        [expr {[$box xMin] + $edge_depth}] [$box yMax]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Wrapper regions
+# ------------------------------------------------------------------------------
+# Each macro's wrapper (BIST collar, read data register, expected data) is
+# held in front of its pins: in half the channel where two macros face each
+# other, else in the whole channel. Left free, the placer took these cells to
+# their far loads, and their buses then crossed other macros, where only M6
+# runs across.
+proc faced {macro reach} {
+  set box [$macro getBBox]
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $macro || ![[$other getMaster] isBlock]} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin]} continue
+    if {[$macro getOrient] eq "MY" && [$other getOrient] eq "R0"
+        && [$other_box xMin] > [$box xMax] && [$other_box xMin] - [$box xMax] <= $reach} {
+      return 1
+    }
+    if {[$macro getOrient] eq "R0" && [$other getOrient] eq "MY"
+        && [$other_box xMax] < [$box xMin] && [$box xMin] - [$other_box xMax] <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set channel_width [expr {round($::channel * $dbu)}]
+set wrappers 0
+foreach role [dict keys $placed] {
+  set macro [$block findInst [dict get $placed $role]]
+  set prefix [string range [$macro getName] 0 end-[string length u_macro]]
+  set box [$macro getBBox]
+  set reach [expr {[faced $macro [expr {$channel_width + $halo}]] ? $channel_width / 2 : $channel_width}]
+  if {[$macro getOrient] eq "MY"} {
+    set x0 [expr {[$box xMax] + $halo}]
+    set x1 [expr {[$box xMax] + $reach}]
+  } else {
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMin] - $halo}]
+  }
+  set region [odb::dbRegion_create $block "wrapper_region_$wrappers"]
+  odb::dbBox_create $region $x0 [$box yMin] $x1 [$box yMax]
+  set group [odb::dbGroup_create $region "wrapper_group_$wrappers"]
+  foreach inst [$block getInsts] {
+    if {$inst ne $macro && [string first $prefix [$inst getName]] == 0} {
+      $group addInst $inst
+    }
+  }
+  incr wrappers
+}
+utl::info FLW 925 "$wrappers macro wrappers held in front of their pins"
+
+# ------------------------------------------------------------------------------
 # Tracker region
 # ------------------------------------------------------------------------------
 # The tracker's cells are held to the south centre, between the macro groups

@@ -1,0 +1,134 @@
+# ==============================================================================
+# check_route.tcl : routed design against router rules, wiring and slack
+# ==============================================================================
+# Reads the routed database named by CAB_DB, its SDC (CAB_SDC) and the flow's
+# settings from the environment. Prints one line per item and exits 1 if an
+# item fails that signoff/pending does not list.
+
+set design $::env(DESIGN_NAME)
+
+# ------------------------------------------------------------------------------
+# Design and parasitics
+# ------------------------------------------------------------------------------
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(CAB_DB)
+read_sdc $::env(CAB_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Pending items
+# ------------------------------------------------------------------------------
+# A row's key is NAME:CHECK or NAME:CHECK:ITEM, with * allowed in NAME and
+# ITEM; a key without an item covers the whole check.
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    set parts [split $key :]
+    if {[llength $parts] >= 2} {
+      lappend pending $parts
+    }
+  }
+  close $file
+}
+
+proc listed {check item} {
+  foreach parts $::pending {
+    lassign $parts name row_check row_item
+    if {[string match $name $::design] && $row_check eq $check
+        && ($row_item eq "" || [string match $row_item $item])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set failures 0
+proc verdict {check item pass detail} {
+  upvar #0 failures failures
+  if {$pass} {
+    set word pass
+  } elseif {[listed $check $item]} {
+    set word pending
+  } else {
+    set word FAIL
+    incr failures
+  }
+  puts [format "%-8s %-34s %-7s %s" $check $item $word $detail]
+}
+
+# ------------------------------------------------------------------------------
+# Router rules
+# ------------------------------------------------------------------------------
+set report [file rootname $::env(CAB_DB)]_check_drc.rpt
+file delete $report
+drt::check_drc -output_file $report
+
+set markers {}
+if {[file exists $report]} {
+  set file [open $report]
+  set rule ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {violation type:\s*(.*)$} $line -> type]} {
+      set rule [string map {" " _} [string trim $type]]
+    } elseif {[regexp {on Layer\s+(\S+)} $line -> layer]} {
+      dict incr markers "rules/$rule/$layer"
+    }
+  }
+  close $file
+}
+if {[dict size $markers] == 0} {
+  verdict routing rules 1 "no marker of the router's checker"
+}
+dict for {item count} $markers {
+  verdict routing $item 0 "$count markers, listed in $report"
+}
+
+# ------------------------------------------------------------------------------
+# Wiring
+# ------------------------------------------------------------------------------
+# Every signal net with a driver and a load has wire, and the wire joins all
+# of its pins.
+set unrouted {}
+set nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr nets
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set joined [design_is_routed -verbose]
+verdict routing opens [expr {[llength $unrouted] == 0 && $joined}] \
+  [expr {[llength $unrouted] ? "[llength $unrouted] of $nets nets unrouted, first [lindex $unrouted 0]" \
+                             : ($joined ? "all $nets signal nets routed and joined" : "wire leaves pins unjoined")}]
+
+# ------------------------------------------------------------------------------
+# Slack
+# ------------------------------------------------------------------------------
+# The flow times the functional mode.
+foreach corner $::env(CORNERS) {
+  foreach {kind side} {setup -max hold -min} {
+    set slack [worst_slack $side -corner $corner]
+    verdict slack $kind/func/$corner [expr {$slack >= 0}] [format "worst %.1f ps" $slack]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+if {$failures} {
+  puts "route check: $failures failed"
+  exit 1
+}
+puts "route check: all passed or pending"
