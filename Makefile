@@ -139,7 +139,7 @@ help:
 	@echo "targets                               floorplan targets of the placed design"
 	@echo "check_route                           router rules, wiring and slack of the routed design"
 	@echo "xcheck                                no unknown control output after reset (RTL)"
-	@echo "scan_sim                              shift through every scan chain of the placed netlist"
+	@echo "scan_sim                              shift through every scan chain of the final netlist"
 
 # ==============================================================================
 # Checks
@@ -165,12 +165,12 @@ XCHECK_FILES := $(wildcard $(XCHECK_RTL)/*_pkg.sv) \
                 $(filter-out %_pkg.sv,$(sort $(wildcard $(XCHECK_RTL)/*.sv))) \
                 model/fakeregfile_128x64.sv tests/xcheck/reset_xcheck_tb.sv
 
-# The scan check reads the database that the last place run left, and never
-# starts one. SCAN_DB names a later database, and SCAN_NETLIST a netlist to
-# check in place of the database.
+# The scan check reads the final database that the last flow run left, and
+# never starts one. SCAN_DB names another database, and SCAN_NETLIST a
+# netlist to check in place of the database.
 SCAN_CHAINS  := 12
 SCAN_SPREAD  := 0.05
-SCAN_DB      ?= $(RESULTS)/3_place.odb
+SCAN_DB      ?= $(RESULTS)/6_final.odb
 SCAN_NETLIST ?=
 
 .PHONY: xcheck scan_sim

@@ -64,7 +64,7 @@ for {set step $steps} {$step >= 0} {incr step -1} {
 set step 0
 foreach inst $::clock_trunk {
   $inst rename clk_trunk_$step
-  [[$inst findITerm Y] getNet] rename clk_trunk_$step
+  [[$inst findITerm Y] getNet] rename clk_trunk_net_$step
   incr step
 }
 [[$inst findITerm Y] getNet] rename clk_tap

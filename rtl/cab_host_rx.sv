@@ -191,12 +191,12 @@ module cab_host_rx
     end
   end
 
+  // Loaded every cycle, so that the pin's valid drives no enable: through
+  // the enable mux it left the fast-corner hold on these fields unrepairable.
   always_ff @(posedge clk) begin
-    if (h2d_rsp_valid) begin
-      p0_opcode  <= h2d_rsp_opcode;
-      p0_rspdata <= h2d_rsp_rspdata;
-      p0_cqid    <= h2d_rsp_cqid;
-    end
+    p0_opcode  <= h2d_rsp_opcode;
+    p0_rspdata <= h2d_rsp_rspdata;
+    p0_cqid    <= h2d_rsp_cqid;
   end
 
   // ---------------------------------------------------------------------------

@@ -27,12 +27,13 @@ step() {
 }
 
 # Function checks on the RTL
-step function signoff run "$config" --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+step function signoff run "$config" --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+step xcheck make xcheck
 
-# Layout at full size
-step layout make place
+# Layout at full size, through detailed routing and the GDS
+step layout make gds
 
-# Constraints and taps on the placed design
+# Checks on the layout
 if [ -f "$placed" ]; then
   step early signoff run "$config" --early "$placed" -j 8 --out build/signoff/ci_early
   step floorplan make targets
@@ -40,6 +41,8 @@ else
   failed=$((failed + 2))
   failures+=("early (no placed DEF)" "floorplan (no placed DEF)")
 fi
+step route make check_route
+step scan make scan_sim
 
 echo
 echo "ci: failed steps: ${failures[*]:-none}"
