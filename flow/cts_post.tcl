@@ -114,6 +114,15 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 repair_clock_nets
 estimate_parasitics -placement
+
+# The functional constraints hold test_scan_en at 0, so repair passes its net
+# by and the scan enable tree missed the slew limit at 181 pins. Released
+# here, its tree is buffered like any other net.
+unset_case_analysis [get_ports test_scan_en]
+repair_design
+set_case_analysis 0 [get_ports test_scan_en]
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -5,10 +5,14 @@
 include = "signoff/ishigaki_cab.limits.toml"
 design  = "design.json"
 
+# The flow's results folder; -D results=... judges another build.
+[vars]
+results = "build/flow/results/asap7/ishigaki_cab/base"
+
 [files]
-synth = "build/flow/results/asap7/ishigaki_cab/base/1_2_yosys.v"
-def   = "build/flow/results/asap7/ishigaki_cab/base/6_final.def"
-gds   = "build/flow/results/asap7/ishigaki_cab/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+def   = "$results/6_final.def"
+gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
