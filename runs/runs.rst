@@ -11,4 +11,6 @@ Run    Commit    Entries    Stage        WNS (ps)  TNS (ns)    Hold (ps)   Overf
 =====  ========  =========  ===========  ========  ==========  ==========  ========  =====  ==============  =============================
 R01    f57f5b1   128/96/64  synthesis    -125 est  -           -           -         -      110,852 (E128)  ``r01_trial_synthesis.rst``
 R02    f57f5b1   128        placement    -295.1    -24.32      -           -         -      124,048 placed  ``r02_placement_e128.rst``
+R03    977cebc   112        GDS          +17.0     0           -0.69 FF    37        0      126,136 placed  ``r03_first_signoff.rst``
+R04    6fbc30f   112        GDS          +8.0      0           +1.4 FF     20        0      119,775 placed  ``r04_route_e112.rst``
 =====  ========  =========  ===========  ========  ==========  ==========  ========  =====  ==============  =============================
