@@ -140,6 +140,7 @@ help:
 	@echo "check_route                           router rules, wiring and slack of the routed design"
 	@echo "xcheck                                no unknown control output after reset (RTL)"
 	@echo "scan_sim                              shift through every scan chain of the final netlist"
+	@echo "equiv                                 final netlist proved equal to the RTL, scan held off"
 
 # ==============================================================================
 # Checks
@@ -185,3 +186,15 @@ scan_sim:
 	  CAB_DB=$(SCAN_DB) CAB_RECORD=$(LOGS)/3_3_place_gp.log \
 	  CAB_CHAINS=$(SCAN_CHAINS) CAB_SPREAD=$(SCAN_SPREAD) CAB_NETLIST=$(SCAN_NETLIST) \
 	  CAB_WORK=$(CHECKS)/scan_sim timeout 290 scripts/scan_sim.sh
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+# The proof reads the final netlist that the last flow run left, and never
+# starts one. EQUIV_NETLIST names another netlist, and EQUIV_RTL another RTL
+# folder, such as the one that a netlist was built from.
+include tools/equiv.mk
+
+.PHONY: equiv
+equiv:
+	$(EQUIVALENCE)

@@ -43,6 +43,7 @@ else
 fi
 step route make check_route
 step scan make scan_sim
+step equiv make equiv
 
 echo
 echo "ci: failed steps: ${failures[*]:-none}"
