@@ -5,6 +5,11 @@
 include = "signoff/ishigaki_cab.limits.toml"
 design  = "design.json"
 
+# The timing audit traces each of the 2,622 ports on its own, about 40 ports
+# a minute at the slow corner, so it needs far longer than the default
+# time-outs allow.
+patience = 4
+
 # The flow's results folder; -D results=... judges another build.
 [vars]
 results = "build/flow/results/asap7/ishigaki_cab/base"
