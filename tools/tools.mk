@@ -23,6 +23,9 @@ export OPENROAD_EXE := $(shell command -v laypnr)
 
 LAYOUT = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
 
+# The ECO stage's repair on the routed database uses laypnr's own command.
+export CAB_ROUTED_REPAIR := tools/routed_repair.tcl
+
 # ==============================================================================
 # Simulation
 # ==============================================================================
