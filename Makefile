@@ -50,6 +50,8 @@ INPUTS_place     := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONS
 INPUTS_cts       := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS) $(FLOW_SETUP) \
                     flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
 INPUTS_route     := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETUP)
+INPUTS_eco       := $(RESULTS)/5_3_fillcell.odb $(CONSTRAINTS) $(FLOW_SETUP) \
+                    flow/eco.tcl tools/routed_repair.tcl
 INPUTS_gds       := $(RESULTS)/5_route.odb $(FLOW_SETUP)
 
 # Settings that are no file count as inputs too.
@@ -64,7 +66,8 @@ $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
 $(STAMPS)/place.sum:     $(STAMPS)/floorplan.done
 $(STAMPS)/cts.sum:       $(STAMPS)/place.done
 $(STAMPS)/route.sum:     $(STAMPS)/cts.done
-$(STAMPS)/gds.sum:       $(STAMPS)/route.done
+$(STAMPS)/eco.sum:       $(STAMPS)/route.done
+$(STAMPS)/gds.sum:       $(STAMPS)/eco.done
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -93,6 +96,15 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	$(FLOW) do-route
 	cp $< $@
 
+# The ECO stage repairs, on the router's database with fillers, what misses
+# in the mode that the flow does not time, and saves the database that the
+# finish stage reads.
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
+	. $(OBJECTS)/vars.sh && CAB_DB_IN=$(RESULTS)/5_3_fillcell.odb CAB_DB_OUT=$(RESULTS)/5_route.odb \
+	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	cp $< $@
+
 # The final report writes the DEF, netlist and SPEF; the GDS is merged from
 # the DEF and the kit's cell layouts.
 $(STAMPS)/gds.done: $(STAMPS)/gds.sum
@@ -100,12 +112,13 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.sum
 	$(FLOW) do-gds
 	cp $< $@
 
-.PHONY: synth floorplan place cts route gds
+.PHONY: synth floorplan place cts route eco gds
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
 gds:       $(STAMPS)/gds.done
 
 # ------------------------------------------------------------------------------
@@ -122,12 +135,15 @@ targets: $(STAMPS)/place.done
 	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
 	. $(OBJECTS)/vars.sh && CAB_DB=$(RESULTS)/3_place.odb $(LAYOUT) scripts/check_floorplan.tcl
 
-# Router rules, wiring and slack at both corners of the routed design; what
-# signoff/pending lists is reported and passes.
-check_route: $(STAMPS)/route.done
+# Router rules, wiring and slack at both corners of the routed design in
+# every mode; what signoff/pending lists is reported and passes.
+MODES := func bist shift
+
+check_route: $(STAMPS)/eco.done
 	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
-	. $(OBJECTS)/vars.sh && CAB_DB=$(RESULTS)/5_route.odb CAB_SDC=$(RESULTS)/5_route.sdc \
-	  $(LAYOUT) scripts/check_route.tcl
+	. $(OBJECTS)/vars.sh && status=0 && for mode in $(MODES); do \
+	  CAB_DB=$(RESULTS)/5_route.odb CAB_MODE=$$mode CAB_ROUTING_CHECKS=$$([ $$mode = func ] && echo 1 || echo 0) \
+	    $(LAYOUT) scripts/check_route.tcl || status=1; done; exit $$status
 
 # ==============================================================================
 # Help
@@ -137,6 +153,7 @@ help:
 	@echo "synth floorplan place cts route gds   layout flow, each stage from the last"
 	@echo "picture                               PNG of the latest layout"
 	@echo "targets                               floorplan targets of the placed design"
+	@echo "eco                                   ECO stage on the routed database"
 	@echo "check_route                           router rules, wiring and slack of the routed design"
 	@echo "xcheck                                no unknown control output after reset (RTL)"
 	@echo "scan_sim                              shift through every scan chain of the final netlist"

@@ -103,6 +103,17 @@ export CTS_ARGS = -max_skew 30 \
                              BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
+# The flow repairs the functional mode. The ECO stage (flow/eco.tcl) repairs
+# hold in scan shift, where the APB flops run on clk through the test clock
+# mux, and aims each end that misses 6 ps past zero. Before the ECO of run
+# R05 the sign-off command read those paths at most 0.4 ps worse than this
+# stage, and the flow's functional hold margin is 10 ps.
+export CAB_ECO_SDC         = constraints/shift.sdc
+export CAB_ECO_HOLD_BEYOND = 6
+
+# ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
 # The register file ships no layout, so its cell stays empty in the GDS.

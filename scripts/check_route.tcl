@@ -1,9 +1,11 @@
 # ==============================================================================
 # check_route.tcl : routed design against router rules, wiring and slack
 # ==============================================================================
-# Reads the routed database named by CAB_DB, its SDC (CAB_SDC) and the flow's
-# settings from the environment. Prints one line per item and exits 1 if an
-# item fails that signoff/pending does not list.
+# Reads the routed database named by CAB_DB, the constraints of the mode
+# CAB_MODE (constraints/MODE.sdc, with the tree built) and the flow's settings
+# from the environment. The router's rules and the wiring are checked where
+# CAB_ROUTING_CHECKS is 1; slack always, at each corner. Prints one line per
+# item and exits 1 if an item fails that signoff/pending does not list.
 
 set design $::env(DESIGN_NAME)
 
@@ -17,7 +19,14 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_db $::env(CAB_DB)
-read_sdc $::env(CAB_SDC)
+
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC reads as it is sourced: the wires are extracted first, and again after,
+# since the timer keeps the nets' reduced models from the first reading.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set mode $::env(CAB_MODE)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
@@ -66,6 +75,7 @@ proc verdict {check item pass detail} {
   puts [format "%-8s %-34s %-7s %s" $check $item $word $detail]
 }
 
+if {$::env(CAB_ROUTING_CHECKS)} {
 # ------------------------------------------------------------------------------
 # Router rules
 # ------------------------------------------------------------------------------
@@ -113,14 +123,15 @@ verdict routing opens [expr {[llength $unrouted] == 0 && $joined}] \
   [expr {[llength $unrouted] ? "[llength $unrouted] of $nets nets unrouted, first [lindex $unrouted 0]" \
                              : ($joined ? "all $nets signal nets routed and joined" : "wire leaves pins unjoined")}]
 
+}
+
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
-# The flow times the functional mode.
 foreach corner $::env(CORNERS) {
   foreach {kind side} {setup -max hold -min} {
     set slack [worst_slack $side -corner $corner]
-    verdict slack $kind/func/$corner [expr {$slack >= 0}] [format "worst %.1f ps" $slack]
+    verdict slack $kind/$mode/$corner [expr {$slack >= 0}] [format "worst %.1f ps" $slack]
   }
 }
 
@@ -128,7 +139,7 @@ foreach corner $::env(CORNERS) {
 # Verdict
 # ------------------------------------------------------------------------------
 if {$failures} {
-  puts "route check: $failures failed"
+  puts "route check ($mode): $failures failed"
   exit 1
 }
-puts "route check: all passed or pending"
+puts "route check ($mode): all passed or pending"
