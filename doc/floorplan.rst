@@ -19,17 +19,24 @@ solves 2h^2 + 2mh - A = 0; H is rounded up to whole rows and the width to
 whole sites. The outline is computed from the synthesized netlist at every
 floorplan until the RTL is frozen, and then fixed.
 
-The table gives the outline for the plan's estimate of the cells. The
+The table gives the outline for the plan's estimate of the cells and for the
+netlist of run R05, at which the RTL was frozen and the outline fixed. The
 floorplan step prints the same figures for the netlist that it reads.
 
-=============================  =============  ==============
-Item                           Plan estimate  Source
-=============================  =============  ==============
-Cells with scan flops          11,500 um2     plan estimate
-Macros (29 of 8.36 x 33.6 um)  8,146 um2      macro LEF
-Core area at 62%               31,687 um2     computed
-Die                            255.4 x 127.7  computed, um
-=============================  =============  ==============
+=============================  =============  ===================  =====================
+Item                           Plan estimate  Frozen, run R05      Source
+=============================  =============  ===================  =====================
+Cells                          \-             15,686.7 um2         synthesized netlist
+Scan increase                  \-             1,983.8 um2          27,212 flops
+Cells with scan flops          11,500 um2     17,670.5 um2         sum
+Macros (29 of 8.36 x 33.6 um)  8,146 um2      8,146.0 um2          macro LEF
+Core area at 62%               31,687 um2     41,639.5 um2         computed
+Core, rounded                  \-             290.034 x 143.910    um, 41,738.8 um2
+Die                            255.4 x 127.7  292.194 x 146.070    um, 42,680.8 um2
+=============================  =============  ===================  =====================
+
+With the RTL frozen, ``CAB_DIE_WIDTH`` and ``CAB_DIE_HEIGHT`` in the flow's
+settings hold the die, and the floorplan step no longer derives it.
 
 2. Macros
 =========

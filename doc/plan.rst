@@ -576,10 +576,21 @@ with solid and checkerboard backgrounds and a write-mask element on all 29
 macros in parallel, and is described in the Ishigaki-CAB Memory BIST
 Programming Note.
 
-9. Floorplan
-============
+9. Floorplan and RTL Freeze
+===========================
 
-To be completed with the floorplan.
+The floorplan, macro and pin placement and the power grid are given in the
+Ishigaki-CAB Floorplan and Power Grid document. The outline follows from the
+cell area of the scan netlist and the macros at 62% utilization on a 2:1
+die.
+
+The RTL is frozen as of run R05. The outline is fixed from that run's
+synthesized netlist: 15,686.7 um2 of cells, 1,983.8 um2 more for the scan
+flops that replace its 27,212 flip-flops, and 8,146.0 um2 of macros, which at
+62% need a core of 41,639.5 um2. Rounded up to whole rows and sites, the die
+is 292.194 x 146.070 um (42,680.8 um2) and the core 290.034 x 143.910 um
+(41,738.8 um2). From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test, recorded with the change.
 
 10. Throughput
 ==============

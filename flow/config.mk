@@ -42,10 +42,15 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The outline is derived from the synthesized netlist in outline.tcl. Once the
-# RTL is frozen, CAB_DIE_WIDTH fixes it.
+# outline.tcl derives the outline from the synthesized netlist: the scan
+# netlist's cell area (15,686.7 um2 of cells and 1,983.8 um2 of scan increase
+# for 27,212 flops) plus the macros' 8,146.0 um2, at 62%, on a 2:1 die with
+# four rows round the core, rounded up to whole rows and sites (run R05).
+# The RTL is frozen, so the outline is fixed here at that result; clearing
+# CAB_DIE_WIDTH derives it again.
 export CAB_UTILIZATION   = 0.62
-export CAB_DIE_WIDTH     =
+export CAB_DIE_WIDTH     = 292.194
+export CAB_DIE_HEIGHT    = 146.070
 
 export PRE_FLOORPLAN_TCL  = flow/outline.tcl
 export FOOTPRINT_TCL      = flow/pins.tcl

@@ -52,7 +52,7 @@ set margin [expr {4 * $row}]
 # 2h^2 + 2mh - A = 0.
 if {$::env(CAB_DIE_WIDTH) ne ""} {
   set die_width  $::env(CAB_DIE_WIDTH)
-  set die_height [expr {$die_width / 2.0}]
+  set die_height $::env(CAB_DIE_HEIGHT)
 } else {
   set core_height [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_area)) / 4.0}]
   set die_height  [expr {ceil(($core_height + 2.0 * $margin) / $row) * $row}]
