@@ -145,6 +145,34 @@ check_route: $(STAMPS)/eco.done
 	  CAB_DB=$(RESULTS)/5_route.odb CAB_MODE=$$mode CAB_ROUTING_CHECKS=$$([ $$mode = func ] && echo 1 || echo 0) \
 	    $(LAYOUT) scripts/check_route.tcl || status=1; done; exit $$status
 
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# GDS, LEF, netlist, SPEF, the effective SDC of each mode, a Liberty model of
+# each corner and the pin order, from the final layout, into build/views.
+# Every timing model and every mode's SDC is written in a session of its own.
+VIEWS        := build/views
+VIEW_CORNERS := SS TT FF
+VIEW_LIBS_SS  = $$SLOW_LIB_FILES
+VIEW_LIBS_TT  = $$TC_NLDM_LIB_FILES $$TC_NLDM_DFF_LIB_FILE $$ADDITIONAL_LIBS
+VIEW_LIBS_FF  = $$FAST_LIB_FILES
+VIEW_RUN      = CAB_DB=$(RESULTS)/6_final.odb CAB_VIEWS=$(VIEWS) $(LAYOUT) scripts/write_views.tcl
+
+.PHONY: views
+views: $(STAMPS)/gds.done
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(LOGS)
+	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
+	. $(OBJECTS)/vars.sh && CAB_VIEW=layout CAB_LIBS="$(VIEW_LIBS_SS)" $(VIEW_RUN) > $(LOGS)/7_views_layout.log 2>&1
+	. $(OBJECTS)/vars.sh && for mode in $(MODES); do \
+	  CAB_VIEW=sdc CAB_MODE=$$mode CAB_LIBS="$(VIEW_LIBS_SS)" $(VIEW_RUN) > $(LOGS)/7_views_sdc_$$mode.log 2>&1 || exit 1; done
+	. $(OBJECTS)/vars.sh && CAB_VIEW=timing CAB_CORNER=SS CAB_LIBS="$(VIEW_LIBS_SS)" $(VIEW_RUN) > $(LOGS)/7_views_SS.log 2>&1
+	. $(OBJECTS)/vars.sh && CAB_VIEW=timing CAB_CORNER=TT CAB_LIBS="$(VIEW_LIBS_TT)" $(VIEW_RUN) > $(LOGS)/7_views_TT.log 2>&1
+	. $(OBJECTS)/vars.sh && CAB_VIEW=timing CAB_CORNER=FF CAB_LIBS="$(VIEW_LIBS_FF)" $(VIEW_RUN) > $(LOGS)/7_views_FF.log 2>&1
+	cp $(RESULTS)/6_final.gds $(VIEWS)/ishigaki_cab.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/ishigaki_cab.v
+	cp doc/bist.rst $(VIEWS)/
+	@ls -l $(VIEWS) $(VIEWS)/sdc
+
 # ==============================================================================
 # Help
 # ==============================================================================
@@ -155,6 +183,9 @@ help:
 	@echo "targets                               floorplan targets of the placed design"
 	@echo "eco                                   ECO stage on the routed database"
 	@echo "check_route                           router rules, wiring and slack of the routed design"
+	@echo "views                                 hand-off views of the final layout in build/views"
+	@echo "signoff                               layout, views, the sign-off command and every own check"
+	@echo "ci                                    the checks of CI"
 	@echo "xcheck                                no unknown control output after reset (RTL)"
 	@echo "scan_sim                              shift through every scan chain of the final netlist"
 	@echo "equiv                                 final netlist proved equal to the RTL, scan held off"
@@ -164,9 +195,15 @@ help:
 # ==============================================================================
 # ci is the test command of the project: function checks, the layout through
 # the last stage that CI runs, and the checks on that layout.
-.PHONY: ci model
+.PHONY: ci model signoff
 ci:
 	scripts/ci.sh
+
+# The whole sign-off, outside CI: layout, hand-off views, the sign-off command
+# on the whole design, and the project's own checks. RECORD=1 writes the run's
+# figures to runs/signoff.csv.
+signoff:
+	scripts/signoff.sh
 
 # The protocol models run outside CI.
 model:

@@ -51,8 +51,12 @@ switch $::cab_mode {
 # ------------------------------------------------------------------------------
 # Every input, clocks included, is driven by a BUFx2 as an ordinary neighbour
 # in the tile would be, and every output drives 4 fF, about three BUFx2 inputs
-# and 10 um of wire.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# and 10 um of wire. The hand-off timing views are written without the
+# driver, since a timing model would count its delay into every arc; their
+# session sets ::cab_timing_view.
+if {![info exists ::cab_timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# signoff.sh : the whole sign-off of the block, outside CI
+# ==============================================================================
+# Rebuilds the layout to GDS, ECO included, from the committed files (each
+# stage runs again where its inputs' content changed; from a clean checkout,
+# all of them), writes the hand-off views, runs the sign-off command on the
+# whole design in every mode and corner, and runs the project's own checks.
+# With RECORD=1 the sign-off run writes its figures to runs/signoff.csv.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/ishigaki_cab.toml
+jobs=${SIGNOFF_JOBS:-4}
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "==== signoff: $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "==== signoff: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "==== signoff: $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+step layout make gds
+step views make views
+# The whole run takes about 36 GB at four jobs; it runs alone.
+step command signoff run "$config" -j "$jobs" --out build/signoff/ishigaki_cab "${record[@]}"
+step floorplan make targets
+step route make check_route
+step scan make scan_sim
+step xcheck make xcheck
+step equiv make equiv
+
+echo
+echo "signoff: failed steps: ${failures[*]:-none}"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
