@@ -136,6 +136,33 @@ foreach corner $::env(CORNERS) {
 }
 
 # ------------------------------------------------------------------------------
+# Clock-pin slew
+# ------------------------------------------------------------------------------
+# The SDC sets no limit on clock-path slew, so the worst slew at a register's
+# clock pin in each mode and corner is reported, not judged; the sign-off
+# command's clocks check bounds it at the typical corner.
+set clock_pins [all_registers -clock_pins]
+foreach corner $::env(CORNERS) {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $clock_pins {
+    with_output_to_variable text { report_slews -corner $corner -digits 3 $pin }
+    if {![regexp {\^\s*[-0-9.]+:([-0-9.]+)\s+v\s*[-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+      verdict clock_slew $mode/$corner 0 "slew of [get_full_name $pin] not read"
+      break
+    }
+    set slew [expr {max($rise, $fall)}]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "%-8s %-34s %-7s %s" clock_slew $mode/$corner info \
+          [format "worst %.1f ps at %s of %d clock pins; the SDC sets no clock-path slew limit" \
+             $worst $worst_pin [llength $clock_pins]]]
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 if {$failures} {
