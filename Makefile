@@ -96,13 +96,15 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	$(FLOW) do-route
 	cp $< $@
 
-# The ECO stage repairs, on the router's database with fillers, what misses
-# in the mode that the flow does not time, and saves the database that the
-# finish stage reads.
+# The ECO stage repairs the router's database with fillers on extracted
+# wires, one session for each mode of CAB_ECO_MODES, each from the last
+# one's database, and saves the database that the finish stage reads.
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
-	. $(OBJECTS)/vars.sh && CAB_DB_IN=$(RESULTS)/5_3_fillcell.odb CAB_DB_OUT=$(RESULTS)/5_route.odb \
-	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	. $(OBJECTS)/vars.sh && db=$(RESULTS)/5_3_fillcell.odb && for mode in $$CAB_ECO_MODES; do \
+	  CAB_DB_IN=$$db CAB_DB_OUT=$(RESULTS)/5_4_eco_$$mode.odb CAB_MODE=$$mode \
+	    $(LAYOUT) flow/eco.tcl > $(LOGS)/5_4_eco_$$mode.log 2>&1 || { tail -20 $(LOGS)/5_4_eco_$$mode.log; exit 1; }; \
+	  grep 'FLW-096' $(LOGS)/5_4_eco_$$mode.log; db=$(RESULTS)/5_4_eco_$$mode.odb; done && cp $$db $(RESULTS)/5_route.odb
 	cp $< $@
 
 # The final report writes the DEF, netlist and SPEF; the GDS is merged from

@@ -110,13 +110,16 @@ export CTS_ARGS = -max_skew 30 \
 # ------------------------------------------------------------------------------
 # ECO on the routed database
 # ------------------------------------------------------------------------------
-# The flow repairs the functional mode. The ECO stage (flow/eco.tcl) repairs
-# hold in scan shift, where the APB flops run on clk through the test clock
-# mux, and aims each end that misses 6 ps past zero. Before the ECO of run
-# R05 the sign-off command read those paths at most 0.4 ps worse than this
-# stage, and the flow's functional hold margin is 10 ps.
-export CAB_ECO_SDC         = constraints/shift.sdc
-export CAB_ECO_HOLD_BEYOND = 6
+# The flow repairs the functional mode on estimated wires. The ECO stage
+# (flow/eco.tcl) runs once for each mode below, shift first, on extracted
+# wires: it repairs hold in scan shift, where the APB flops run on clk
+# through the test clock mux, and the functional ends that routing left
+# under the margin. An end under CAB_ECO_HOLD_MARGIN ps is aimed
+# CAB_ECO_HOLD_BEYOND ps past it; before the ECO of run R05 the sign-off
+# command read the shift paths at most 0.4 ps worse than this stage.
+export CAB_ECO_MODES       = shift func
+export CAB_ECO_HOLD_MARGIN = 3
+export CAB_ECO_HOLD_BEYOND = 3
 
 # ------------------------------------------------------------------------------
 # Finish
