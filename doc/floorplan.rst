@@ -106,34 +106,40 @@ on M2 to M7; M8 and M9 carry nothing of the block.
 4. Power Grid
 =============
 
-The grid has M1 and M2 rails on the rows, straps of each net every 10.8 um on
-M5, M6 and M7, and M7 straps that are the block's supply pins. Two M5 straps
-of each net cross every macro and join its M4 supply stripes to the M6
-straps. The block is allowed 1.5% of the supply on each rail (10.5 mV at
-0.70 V), with 1.5 mW in each macro.
+The grid has M1 and M2 rails on the rows, straps of each net every 5.4 um on
+M5, M6 and M7, and M7 straps that are the block's supply pins; the tile
+feeds the block on them from M8 and M9, which carry nothing of the block.
+Two M5 straps of each net cross every macro and join its 44 M4 supply
+stripes to the M6 straps. The block is allowed 1.5% of the supply on each
+rail (10.5 mV at 0.70 V).
 
-The current density is taken over the macros, 2.14 mA on 281 um2 or
-7.6 uA/um2, which is above the logic's estimated average and so bounds it.
-Each segment is loaded evenly and fed at both ends, so its drop is
-j r L^2 / 8 for a current j per um, a resistance r per um and a feed spacing
-L. Resistances are those of the platform's extraction settings.
+The grid was first drawn for 1.5 mW in each macro, with straps every 10.8 um
+on M5, M6 and M7 and an estimated drop of 1.2% by the segment formula
+j r L^2 / 8. The sign-off command's power estimate of run R05 gives the
+block 281 mW on the power workload, of which each register file takes about
+8 mW (11.4 mA), and its static analysis, fed on every M7 strap, read 4.6% on
+VDD and 2.4% on VSS. The path from a macro to the M7 pins was the cause:
 
-The table gives each stage of the path from the M7 pins to a cell.
+==============================  ===========================================
+Stage (run R05)                 Finding
+==============================  ===========================================
+M4 stripes to M5 straps         88 single cuts a net, about 1.5 mV
+M5 straps to M6 straps          three crossings a net, five cuts each
+M6 straps to the M7 straps      up to 7 um along a 0.288 um strap
+Macros at the row ends          no M7 strap of VDD over them: 4.6%
+Other macros                    2.4%
+==============================  ===========================================
 
-==================  ===============  ======================  =======
-Stage               Width            Feed spacing            Drop
-==================  ===============  ======================  =======
-M1 and M2 rails     0.018 um each    10.8 um (M5 pitch)      1.7 mV
-M2 to M5 vias       two cuts         44 uA a crossing        1.0 mV
-M5 straps           0.312 um         10.8 um (M6 pitch)      1.8 mV
-M5 to M6 vias       3 x 3 cuts       0.89 mA a crossing      1.2 mV
-M6 straps           0.288 um         10.8 um (M7 pitch)      1.6 mV
-M6 to M7 vias       6 cuts           0.89 mA a crossing      1.2 mV
-Total                                                        8.5 mV
-==================  ===============  ======================  =======
-
-The total is 1.2% of the supply, under the 1.5% limit. The straps take 6% of
-the tracks on M5 and M6 and 10% on M7.
+At half the pitch on M6 and M7 each macro meets six M6 straps of each net,
+the nearest M7 strap lies at most 2.7 um away, and one lies over each end
+macro; every macro then dropped under 1% (a run of the sign-off command's
+power, IR and electrical checks on that layout). The worst left, 2.9%, were
+cells on the row stubs that the halo of a macro row leaves in the channels
+between macros: an 11 um stub met one M5 strap of each net and fed its far
+cells through the M1 and M2 rails alone. M5 now repeats at 5.4 um too, so
+every stub meets two straps of each net. The straps take 12% of the tracks
+on M5 and M6 and 20% on M7; global routing still ends with no edge short of
+tracks. The figures of the final layout are given in run R06.
 
 5. Placement
 ============
