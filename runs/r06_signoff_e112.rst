@@ -1,0 +1,93 @@
+====================================================
+R06: Power Grid at Half Pitch, ECO in Two Modes
+====================================================
+
+The RTL of commit b01ab14 (frozen) was taken through the flow of commit
+21c3cd5, which holds the fixes that run R05's whole sign-off run called
+for: straps every 5.4 um on M5, M6 and M7 for the static drop, and an ECO
+stage that runs in shift and then in func on the routed database, buffers
+every port that meets logic directly, repairs the scan enable tree's slew
+and repairs hold below 3 ps to 6 ps on extracted wires. A clean clone of
+that commit rebuilt the same final netlist in CI.
+
+.. image:: r06_routed_e112.png
+   :width: 100%
+
+The flow and the project's own checks gave these figures.
+
+==========================  =========================================
+Figure                      Value
+==========================  =========================================
+Cells                       107,460 synthesized, 119,765 placed,
+                            126,687 routed (without fill, taps and
+                            macros)
+Outline                     die 292.194 x 146.070 um (42,680.8 um2),
+                            core 290.034 x 143.910 um (41,738.8 um2)
+Utilization                 64.4% placed, 66.4% routed
+SLVT share                  7.4% of the placed cells
+Global route                30 edges one track into the reserve, none
+                            short of tracks
+Router violations           0, all 130,302 signal nets joined
+ECO, shift session          3 port buffers; 13 buffers and 14 resized
+                            cells for 229 pins at the slew limit; 44
+                            hold buffers over two rounds; shift hold at
+                            FF from -6.86 ps to +3.11 ps
+ECO, func session           nothing under the margin, no change
+Route check (flow)          setup +4.5 ps SS, hold +3.1 ps FF in every
+                            mode
+Clock-pin slew (flow)       87.0 ps SS, 45.2 ps FF, at a register
+                            file's clock pin
+Scan chains                 12 of 2,267 to 2,268 flip-flops
+==========================  =========================================
+
+A whole sign-off run was made on this layout with
+``signoff run signoff/ishigaki_cab.toml -j 6 --record``. Its timing
+figures, from the sign-off command's own extraction (TNS is zero
+wherever the worst slack is positive):
+
+======  ==================  ==================
+Mode    Setup SS / TT / FF  Hold SS / TT / FF
+======  ==================  ==================
+func    +2.7 / +99.2 /      +9.9 / +6.1 /
+        +138.6 ps           +1.3 ps
+bist    +2.7 / +99.2 /      +9.9 / +6.1 /
+        +138.6 ps           +1.3 ps
+shift   +416.0 / +554.1 /   +10.7 / +6.7 /
+        +629.5 ps           +1.0 ps
+======  ==================  ==================
+
+The static drop is 0.99% on VDD (6.95 mV) and 0.92% on VSS (6.44 mV)
+against 1.5%, with 282 mW on the power workload.
+
+Excerpt of its report::
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+
+The timing audit (clocks, sdc, constrained, exceptions) traces each of the
+2,622 ports on its own in each mode. It started in func and bist about 20
+minutes into the run and in shift later, and had not finished when this
+record was written, 2 hours 40 minutes into the run; those four checks have
+no verdict from this run and stay in ``signoff/pending``. The checks goals,
+faults, levels and record report with it at the end of the run.
