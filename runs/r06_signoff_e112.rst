@@ -86,8 +86,19 @@ Excerpt of its report::
    PASS  mutants      2 of 2 items passed
 
 The timing audit (clocks, sdc, constrained, exceptions) traces each of the
-2,622 ports on its own in each mode. It started in func and bist about 20
-minutes into the run and in shift later, and had not finished when this
-record was written, 2 hours 40 minutes into the run; those four checks have
-no verdict from this run and stay in ``signoff/pending``. The checks goals,
-faults, levels and record report with it at the end of the run.
+2,622 ports on its own in each mode, once with the path exceptions held back
+and once with them, and the run held at most two such audits at a time. It
+started in func 21 minutes into the run and in bist 26 minutes in. At 86
+minutes into the run the func audit had traced 2,249 ports and the bist
+audit 2,132 of the first pass, about 35 ports a minute, and the shift audit
+had not started, so the run could not end within the time left to this
+work. Those four checks have no verdict from this run and stand in
+``signoff/pending`` as a fault of the command; the checks goals, faults,
+levels and record, which report at the end of the run, have none either,
+and ``runs/signoff.csv`` was not written.
+
+In their place the sign-off command's early run on the placed layout of the
+same flow, in CI, passes sdc (30 of 30 items), constrained (26 of 26) and
+exceptions (3 of 3); the route check times every mode at both corners; and
+this run's timing sessions give a worst clock-pin slew at TT of 59.6 ps, at
+a register file's clock pin, against the 60 ps of the clocks check.
