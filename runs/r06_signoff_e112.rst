@@ -94,8 +94,10 @@ audit 2,132 of the first pass, about 35 ports a minute, and the shift audit
 had not started, so the run could not end within the time left to this
 work. Those four checks have no verdict from this run and stand in
 ``signoff/pending`` as a fault of the command; the checks goals, faults,
-levels and record, which report at the end of the run, have none either,
-and ``runs/signoff.csv`` was not written.
+levels and record, which report at the end of the run, have none either.
+``runs/signoff.csv`` was written instead by a second run on the same layout,
+of the placement, size, slack, electrical, power and IR checks with
+``--record``, which all passed with the same figures.
 
 In their place the sign-off command's early run on the placed layout of the
 same flow, in CI, passes sdc (30 of 30 items), constrained (26 of 26) and
