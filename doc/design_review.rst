@@ -181,6 +181,15 @@ Changes made after the reviews are listed with the case that they create.
        the clock by 335 ps. Throughput is measured with host latencies up to
        96 cycles.
      - ``order``; ``workload``
+   * - 25
+     - At 112 tracker entries the block had 107,460 synthesized and 119,765
+       placed cells (run R06), half again the planned 80,000 placed cells.
+     - medium
+     - E is cut to 48, the least that the requirements allow and the
+       nearest to the plan (74,355 synthesized cells at 48 and 78,298 at 56,
+       run R07). Throughput falls to about 444 lines per 1,000 cycles against
+       a host at its 96-cycle bound, and the outline is frozen again.
+     - ``workload``; run R07
 
 4. Protocol Model Findings
 ==========================

@@ -28,7 +28,7 @@ collected in ``cab_pkg``.
 Item                       Value     Reason
 =========================  ========  =====================================
 Line                       64 bytes  one AXI beat of 512 bits (AxSIZE = 6)
-Tracker entries (E)        128       lines in flight, CQID is the entry
+Tracker entries (E)        48        lines in flight, CQID is the entry
 Merge-buffer slots         128       one per write line in flight
 ROB slots                  256       two banks of 128, slot bit 0 is bank
 Order-queue words          128       outstanding bursts per direction
@@ -38,8 +38,14 @@ H2D buffers per channel    8         credits advertised to the link layer
 
 The descriptor memory holds 128 words indexed by CQID, so E is at most 128.
 A read lives for about 96 host cycles plus 12 internal cycles, so one line a
-cycle needs E of at least 108. The throughput figures are derived in
-section 7.
+cycle would need E of at least 108. E is set instead to bring the block
+nearest the planned 80,000 placed cells. Each entry costs about 490 cells
+over a fixed part of about 51,000 (74,355 synthesized cells at E = 48 and
+78,298 at E = 56, run R07), and placement adds about 11.5%, so the smallest
+E that the requirements allow, 48, is also the nearest, at about 83,000
+placed cells. The bridge then returns about 0.44 lines a cycle against a
+host that answers at its bound. The throughput figures are derived in
+section 10.
 
 2. Units
 ========
@@ -505,7 +511,8 @@ cycle.
 In-order return makes a younger ID wait behind an older slow line. This
 costs latency, not throughput, while completions stay within about 110
 cycles. If write completions spread to 200 cycles (reissues after snoops),
-the 128 write words limit writes to about 670 lines per 1,000 cycles.
+the 48 entries limit writes to 240 lines per 1,000 cycles, well before the
+128 write words would (about 670).
 
 8. Clocks, Resets and Test
 ==========================
@@ -584,20 +591,26 @@ Ishigaki-CAB Floorplan and Power Grid document. The outline follows from the
 cell area of the scan netlist and the macros at 62% utilization on a 2:1
 die.
 
-The RTL is frozen as of run R05. The outline is fixed from that run's
-synthesized netlist: 15,686.7 um2 of cells, 1,983.8 um2 more for the scan
-flops that replace its 27,212 flip-flops, and 8,146.0 um2 of macros, which at
-62% need a core of 41,639.5 um2. Rounded up to whole rows and sites, the die
-is 292.194 x 146.070 um (42,680.8 um2) and the core 290.034 x 143.910 um
-(41,738.8 um2). From the freeze on, an RTL change needs a reason from a
-report, a review finding or a failing test, recorded with the change.
+The RTL is frozen again as of run R07, with 48 tracker entries. The
+outline is fixed from that run's synthesized netlist: 11,003.1 um2 of cells,
+1,465.7 um2 more for the scan flops that replace its 20,105 flip-flops, and
+8,146.0 um2 of macros, which at 62% need a core of 33,249.7 um2. Rounded up
+to whole rows and sites, the die is 261.360 x 130.680 um (34,154.5 um2) and
+the core 259.200 x 128.520 um (33,312.4 um2). From the freeze on, an RTL
+change needs a reason from a report, a review finding or a failing test,
+recorded with the change.
 
 10. Throughput
 ==============
 
 Reads and full-line writes each take one round trip and one entry for about
-108 cycles, so the bridge returns one line a cycle while E is at least 108.
-A partial write takes two D2H requests, two merge-buffer writes and two round
-trips, about 208 cycles of entry life. For a share p of partial lines the
-rate is at most 1/(1+p) lines a cycle on D2H Req, and at most
-128/(108+100p) on the entries.
+108 cycles against a host that answers at its 96-cycle bound, so the 48
+entries return at most 48/108, about 444 lines per 1,000 cycles. The bridge
+would return one line a cycle only with E of at least 108. A partial write
+takes two D2H requests, two merge-buffer writes and two round trips, about
+208 cycles of entry life. For a share p of partial lines the rate is at most
+1/(1+p) lines a cycle on D2H Req, and at most 48/(108+100p) on the entries,
+which binds first for every p.
+
+A host that answers sooner than its bound shortens the entry life, and the
+rate rises in proportion up to the D2H Req limit.

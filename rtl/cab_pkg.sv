@@ -7,7 +7,7 @@ package cab_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int ENTRIES      = 112;   // tracker entries, 48 to 128
+  localparam int ENTRIES      = 48;    // tracker entries, 48 to 128
   localparam int CQID_W       = 7;
   localparam int ADDR_W       = 52;
   localparam int LINE_W       = 46;    // line address, bits 51:6
