@@ -20,19 +20,20 @@ whole sites. The outline is computed from the synthesized netlist at every
 floorplan until the RTL is frozen, and then fixed.
 
 The table gives the outline for the plan's estimate of the cells and for the
-netlist of run R05, at which the RTL was frozen and the outline fixed. The
-floorplan step prints the same figures for the netlist that it reads.
+netlist of run R07, at 48 tracker entries, at which the RTL was frozen and
+the outline fixed. The floorplan step prints the same figures for the
+netlist that it reads.
 
 =============================  =============  ===================  =====================
-Item                           Plan estimate  Frozen, run R05      Source
+Item                           Plan estimate  Frozen, run R07      Source
 =============================  =============  ===================  =====================
-Cells                          \-             15,686.7 um2         synthesized netlist
-Scan increase                  \-             1,983.8 um2          27,212 flops
-Cells with scan flops          11,500 um2     17,670.5 um2         sum
+Cells                          \-             11,003.1 um2         synthesized netlist
+Scan increase                  \-             1,465.7 um2          20,105 flops
+Cells with scan flops          11,500 um2     12,468.8 um2         sum
 Macros (29 of 8.36 x 33.6 um)  8,146 um2      8,146.0 um2          macro LEF
-Core area at 62%               31,687 um2     41,639.5 um2         computed
-Core, rounded                  \-             290.034 x 143.910    um, 41,738.8 um2
-Die                            255.4 x 127.7  292.194 x 146.070    um, 42,680.8 um2
+Core area at 62%               31,687 um2     33,249.7 um2         computed
+Core, rounded                  \-             259.200 x 128.520    um, 33,312.4 um2
+Die                            255.4 x 127.7  261.360 x 130.680    um, 34,154.5 um2
 =============================  =============  ===================  =====================
 
 With the RTL frozen, ``CAB_DIE_WIDTH`` and ``CAB_DIE_HEIGHT`` in the flow's
@@ -50,6 +51,30 @@ of it. Every macro pin lies on the left edge in R0 and on the right edge in
 MY, so each pair of macros is placed pin edge to pin edge round a channel,
 and backs meet backs with one halo each. The channel width is what the north
 row leaves over its 18 macros.
+
+The table below gives the sizes that follow from the frozen outline (run
+R07). Macros step on whole sites (8.370 um), and two backs meet with a gap
+of 2.16 um.
+
+============================  ==========  =====================================
+Item                          Size        Derivation
+============================  ==========  =====================================
+North row width               259.2 um    core width, 18 macros, 8 backs,
+                                          9 channels
+Channel                       10.098 um   (259.2 - 18 x 8.370 - 8 x 2.16) / 9,
+                                          down to whole sites
+Wrapper strip of a macro      3.97 um     half a channel less the halo
+North band                    12.0 um     AXI port registers above the ROB row
+Band between the rows         35.2 um     south row top (48.7 um) to ROB row
+                                          foot (84.0 um)
+South band                    14.0 um     CXL port registers below the south
+                                          row
+Tracker area, south centre    96 x 73 um  between the west and east groups,
+                                          up to a channel below the ROB row
+============================  ==========  =====================================
+
+At 112 entries (run R06) the channel was 13.554 um. The wrappers are the
+same at 48 entries, so their strips are a quarter narrower.
 
 The table below gives the orientation of each macro.
 

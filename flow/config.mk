@@ -43,14 +43,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
 # Floorplan
 # ------------------------------------------------------------------------------
 # outline.tcl derives the outline from the synthesized netlist: the scan
-# netlist's cell area (15,686.7 um2 of cells and 1,983.8 um2 of scan increase
-# for 27,212 flops) plus the macros' 8,146.0 um2, at 62%, on a 2:1 die with
-# four rows round the core, rounded up to whole rows and sites (run R05).
-# The RTL is frozen, so the outline is fixed here at that result; clearing
-# CAB_DIE_WIDTH derives it again.
+# netlist's cell area (11,003.1 um2 of cells and 1,465.7 um2 of scan increase
+# for 20,105 flops) plus the macros' 8,146.0 um2, at 62%, on a 2:1 die with
+# four rows round the core, rounded up to whole rows and sites (48 tracker
+# entries, run R07). The RTL is frozen, so the outline is fixed here at that
+# result; clearing CAB_DIE_WIDTH derives it again.
 export CAB_UTILIZATION   = 0.62
-export CAB_DIE_WIDTH     = 292.194
-export CAB_DIE_HEIGHT    = 146.070
+export CAB_DIE_WIDTH     = 261.360
+export CAB_DIE_HEIGHT    = 130.680
 
 export PRE_FLOORPLAN_TCL  = flow/outline.tcl
 export FOOTPRINT_TCL      = flow/pins.tcl

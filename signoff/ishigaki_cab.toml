@@ -58,25 +58,30 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 # ------------------------------------------------------------------------------
-# Outline, fixed at RTL freeze (run R05)
+# Outline, fixed at RTL freeze (run R07)
 # ------------------------------------------------------------------------------
 # The scan netlist's cells and the macros at 62% on a 2:1 die, rounded to
 # whole rows and sites; the Ishigaki-CAB Floorplan and Power Grid document
 # gives the derivation.
 [[goal]]
 figure = "die_width_um"
-min    = 292.19
-max    = 292.20
+min    = 261.35
+max    = 261.37
 
 [[goal]]
 figure = "die_height_um"
-min    = 146.07
-max    = 146.08
+min    = 130.67
+max    = 130.69
+
+[[goal]]
+figure = "die_area_um2"
+min    = 34154
+max    = 34155
 
 [[goal]]
 figure = "core_area_um2"
-min    = 41738
-max    = 41740
+min    = 33312
+max    = 33313
 
 # ------------------------------------------------------------------------------
 # Macros
