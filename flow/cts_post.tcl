@@ -12,6 +12,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # data register, by a buffer of its own beside its pins. The macro then runs
 # on the ungated clock, within a gate delay of the register that takes its
 # data, and its 50 fF of clock pins load no register's leaf.
+#
+# The two clock pins sit 0.14 um apart at the top of the pin edge, so the
+# buffer's net is about 2 um long and the pins are nearly all of its load. A
+# BUFx6f gave them 59.3 ps at TT and 86.6 ps at SS, against the 60 ps that
+# clock pins are held to at TT; a BUFx12f gives 37.7 and 51.4 ps (run R07).
 proc clock_pin_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -59,7 +64,7 @@ foreach iterm $::macro_clock_pins {
   dict lappend macro_pins [$iterm getInst] $iterm
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
 dict for {macro pins} $macro_pins {
   set source ""

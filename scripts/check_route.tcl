@@ -12,11 +12,17 @@ set design $::env(DESIGN_NAME)
 # ------------------------------------------------------------------------------
 # Design and parasitics
 # ------------------------------------------------------------------------------
-define_corners {*}$::env(CORNERS)
+# The flow's slow and fast corners, and the typical one at which the
+# sign-off command bounds clock-pin slew.
+set corners [concat $::env(CORNERS) typical]
+define_corners {*}$corners
 foreach corner $::env(CORNERS) {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $library
   }
+}
+foreach library [concat $::env(TC_NLDM_LIB_FILES) $::env(TC_NLDM_DFF_LIB_FILE) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner typical $library
 }
 read_db $::env(CAB_DB)
 
@@ -128,7 +134,7 @@ verdict routing opens [expr {[llength $unrouted] == 0 && $joined}] \
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
-foreach corner $::env(CORNERS) {
+foreach corner $corners {
   foreach {kind side} {setup -max hold -min} {
     set slack [worst_slack $side -corner $corner]
     verdict slack $kind/$mode/$corner [expr {$slack >= 0}] [format "worst %.1f ps" $slack]
@@ -142,7 +148,7 @@ foreach corner $::env(CORNERS) {
 # clock pin in each mode and corner is reported, not judged; the sign-off
 # command's clocks check bounds it at the typical corner.
 set clock_pins [all_registers -clock_pins]
-foreach corner $::env(CORNERS) {
+foreach corner $corners {
   set worst 0.0
   set worst_pin ""
   foreach pin $clock_pins {
