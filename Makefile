@@ -130,7 +130,7 @@ gds:       $(STAMPS)/gds.done
 .PHONY: picture targets check_route
 picture: $(STAMPS)/gds.done
 	QT_QPA_PLATFORM=offscreen CAB_RESULTS=$(RESULTS) CAB_PICTURE=$(REPORTS)/layout.png \
-	  openroad -no_init -exit scripts/picture.tcl
+	  openroad -no_init -gui -exit scripts/picture.tcl
 	@echo "picture: $(REPORTS)/layout.png"
 
 targets: $(STAMPS)/place.done
@@ -150,7 +150,7 @@ check_route: $(STAMPS)/eco.done
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# GDS, LEF, netlist, SPEF, the effective SDC of each mode, a Liberty model of
+# GDS, LEF, netlist, the effective SDC of each mode, a Liberty model and SPEF of
 # each corner and the pin order, from the final layout, into build/views.
 # Every timing model and every mode's SDC is written in a session of its own.
 VIEWS        := build/views
@@ -175,6 +175,20 @@ views: $(STAMPS)/gds.done
 	cp doc/bist.rst $(VIEWS)/
 	@ls -l $(VIEWS) $(VIEWS)/sdc
 
+# The pin order document is written from the final DEF alone, so a finished
+# layout in another BUILD is read without running any stage.
+PINS_DOC := doc/pins.rst
+
+.PHONY: pins_doc check_pins
+pins_doc: $(RESULTS)/6_final.def
+	python3 scripts/pins_table.py $< $(PINS_DOC)
+
+check_pins: $(RESULTS)/6_final.def
+	@mkdir -p $(CHECKS)
+	python3 scripts/pins_table.py $< $(CHECKS)/pins.rst
+	diff -u $(PINS_DOC) $(CHECKS)/pins.rst
+	@echo "check_pins: $(PINS_DOC) matches $<"
+
 # ==============================================================================
 # Help
 # ==============================================================================
@@ -186,6 +200,8 @@ help:
 	@echo "eco                                   ECO stage on the routed database"
 	@echo "check_route                           router rules, wiring and slack of the routed design"
 	@echo "views                                 hand-off views of the final layout in build/views"
+	@echo "pins_doc                              doc/pins.rst from the final DEF"
+	@echo "check_pins                            doc/pins.rst against the final DEF"
 	@echo "signoff                               layout, views, the sign-off command and every own check"
 	@echo "ci                                    the checks of CI"
 	@echo "xcheck                                no unknown control output after reset (RTL)"

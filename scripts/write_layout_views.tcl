@@ -1,10 +1,9 @@
 # ==============================================================================
-# write_layout_views.tcl : LEF abstract, SPEF and pin order
+# write_layout_views.tcl : LEF abstract and pin order
 # ==============================================================================
 # Sourced by write_views.tcl with the final layout loaded and extracted.
 
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
-write_spef $views/$design.spef
 
 # Pin order: every signal port with its edge, its position along that edge, its
 # layer and its centre, ordered along each edge from the die's lower left
@@ -53,4 +52,4 @@ foreach edge {north east south west} {
   }
 }
 close $file
-utl::info FLW 971 "views: LEF, SPEF and pin order of [llength $rows] ports written"
+utl::info FLW 971 "views: LEF and pin order of [llength $rows] ports written"

@@ -3,10 +3,10 @@
 # ==============================================================================
 # Reads the final database (CAB_DB) and writes into CAB_VIEWS. CAB_VIEW says
 # which views one session writes:
-#   layout   the LEF abstract, the SPEF, the effective SDC of each mode and
-#            the pin order, with the slow corner's Liberty loaded
-#   timing   the Liberty timing model of one corner, CAB_CORNER, whose
-#            libraries CAB_LIBS lists
+#   layout   the LEF abstract and the pin order, with the slow corner's
+#            Liberty loaded
+#   timing   the Liberty timing model and the SPEF of one corner,
+#            CAB_CORNER, whose libraries CAB_LIBS lists
 #   sdc      the effective constraints of one mode, CAB_MODE, with the port
 #            budgets resolved against this layout's clock tree
 # Each corner's timing model is written in a session of its own, since with
@@ -37,7 +37,8 @@ if {$view eq "timing"} {
   set ::cab_timing_view 1
   read_mode func
   write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-  utl::info FLW 970 "views: Liberty model of corner $corner written"
+  write_spef $views/${design}_$corner.spef
+  utl::info FLW 970 "views: Liberty model and SPEF of corner $corner written"
 } elseif {$view eq "sdc"} {
   set mode $::env(CAB_MODE)
   read_mode $mode
