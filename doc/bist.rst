@@ -10,7 +10,14 @@ clock. A controller on ``clk`` broadcasts one command a cycle to a collar
 beside every macro. Each collar registers the command, drives the macro from
 it in place of the functional side, generates the write and expected data
 locally, compares every word that it reads and keeps a sticky fail flag. The
-controller collects the 29 flags at the end of the run.
+flags are the bits of BIST_RESULT, and their OR gives ``test_mbist_fail`` at
+the end of a run.
+
+A run is started either by software over APB or by the tile's test
+controller through ``test_mbist_start``. Both start the same run, and both
+read the same results. Section 8 names the run of the testbench that checks
+each value of this note, mostly the ``bist`` run (``+test=bist``), and the
+few statements that rest on the RTL alone.
 
 1.1 Algorithm
 -------------
@@ -62,36 +69,69 @@ last read through the collar to the result         5
 total, start to done                               3,597
 =================================================  =======
 
+At 1.2 GHz the run takes 3.0 us, well inside the limit of 20,000 cycles.
 The last read reaches the collar one cycle after the controller issues it,
 the macro a cycle later, and the read data register and the compare take two
 more. The fifth cycle registers the 29 flags into ``test_mbist_done`` and
-``test_mbist_fail``. When the run is started by the pin,
-``test_mbist_done`` is 1 from the 3,598th rising edge of ``clk`` after the
-edge that first samples ``test_mbist_start`` at 1, because the pin has its
-own input register.
+``test_mbist_fail``.
 
-2. Operation
+When the run is started by the pin, ``test_mbist_done`` is 1 from the
+3,598th rising edge of ``clk`` after the edge that first samples
+``test_mbist_start`` at 1, because the pin has its own input register. The
+``bist`` run measures 3,598 cycles (2,997.1 ns) on this path and reads
+BIST_CYCLES = 3,597. A run that waits in its arm window for the bridge to
+become idle takes longer by the time of the wait. BIST_CYCLES stops at
+65,535.
+
+2. Registers
 ============
 
-2.1 Starting a run
-------------------
+The BIST registers lie in the block's APB register map, which the
+Ishigaki-CAB Interface Specification gives in full (section 6). Every
+register is 32 bits wide, and bits not listed read 0. Every register resets
+to 0 with the core reset. With the core running, an access takes 6 ``pclk``
+cycles from its setup phase to PREADY (printed by the ``apb`` run).
 
-A run is started by a write of 1 to BIST_CONTROL.START or by a rising edge of
-``test_mbist_start``, which is synchronous to ``clk``. A start is accepted
-only while no run is in progress and the bridge is idle, meaning that the
-tracker is empty and no AXI burst is outstanding. Any other start is ignored.
-A pin that is held at 1 through reset does not start a run, since a rising
-edge is needed after reset.
+======  ============  ======  ==============================================
+Offset  Name          Access  Fields
+======  ============  ======  ==============================================
+0x004   CONTROL       RW      [0] DRAIN: stop accepting AW and AR
+0x008   STATUS        RO      [0] IDLE, [1] BIST_BUSY, [2] BIST_DONE,
+                              [3] BIST_FAIL
+0x010   BIST_CONTROL  WO      [0] START: write 1 to start a run; reads 0
+0x014   BIST_RESULT   RO      [28:0] fail flag of each macro
+0x018   BIST_CYCLES   RO      [15:0] cycles from the accepted start to done
+0x01C   BIST_INJECT   RW      [4:0] MACRO, [8] ENABLE
+======  ============  ======  ==============================================
 
-An accepted start sets STATUS.BIST_BUSY and stops the acceptance of AW and
-AR bursts, as CONTROL.DRAIN does. It clears ``test_mbist_done``,
-``test_mbist_fail`` and BIST_CYCLES. The collars stay on the functional side
-for an arm window of 8 cycles, so that a burst accepted in the cycles before
-the stop has reached the status. The controller then waits until the bridge
-is idle again, switches every collar to the BIST side and clears the fail
-flags with its first command. Time spent waiting is counted in BIST_CYCLES.
+The status fields and the BIST outputs have the meanings below.
 
-The recommended sequence from software is shown below.
+=====================  ==================================================
+Output or field        Meaning
+=====================  ==================================================
+STATUS.IDLE            DRAIN is set and no line, burst, snoop or credit
+                       is held; a run or a core reset is then clean
+STATUS.BIST_BUSY       a run is armed or in progress
+STATUS.BIST_DONE       same as ``test_mbist_done``: the last run has
+                       completed
+STATUS.BIST_FAIL       same as ``test_mbist_fail``: 1 while done is 1 if
+                       any macro failed in the last run
+BIST_RESULT[i]         macro i has failed a compare since the first
+                       operation of the current or last run
+BIST_CYCLES            cycles from the accepted start; during a run it
+                       counts up, and it holds its value after done
+=====================  ==================================================
+
+3. Starting a Run
+=================
+
+3.1 From software
+-----------------
+
+A start is accepted only while no run is in progress and the bridge is idle,
+meaning that the tracker is empty and no AXI burst is outstanding. Any other
+start is ignored and leaves no trace. The sequence below makes the bridge
+idle first.
 
 ====  ============================================================
 Step  Action
@@ -104,59 +144,179 @@ Step  Action
 6     write CONTROL.DRAIN = 0
 ====  ============================================================
 
-The run overwrites every macro. No functional state is held in the memories
-while the bridge is idle, so nothing has to be restored.
+With the bridge idle, BIST_CYCLES reads 3,597 at step 5. The run overwrites
+every macro. No functional state is held in the memories while the bridge
+is idle, so nothing has to be restored.
 
-2.2 Results
------------
+3.2 From the tile's test controller
+-----------------------------------
 
-Results stay valid until the next accepted start or a core reset, which
-clears them. The outputs and registers are listed below.
+The tile's test controller sets ``test_mbist_en`` to 1 and then raises
+``test_mbist_start``, which is synchronous to ``clk``. A pulse of four
+``clk`` cycles, as the testbench drives, starts a run. The pin is edge
+triggered, so a pin held at 1 starts one run only, and a pin held at 1
+through a core reset starts none after it. The controller waits for
+``test_mbist_done`` and then reads ``test_mbist_fail``. The per-macro flags
+remain readable over APB.
 
-=====================  ================================================
-Output or field        Meaning
-=====================  ================================================
-``test_mbist_done``    1 after a run has completed
-``test_mbist_fail``    1 while done is 1 if any macro failed
-STATUS.BIST_BUSY       a run is armed or in progress
-STATUS.BIST_DONE       same as ``test_mbist_done``
-STATUS.BIST_FAIL       same as ``test_mbist_fail``
-BIST_RESULT[28:0]      fail flag of each macro
-BIST_CYCLES[15:0]      cycles from the accepted start to done
-=====================  ================================================
+While ``test_mbist_en`` is 1, every collar is held on the BIST side whether
+a run is in progress or not, so the functional side has no access to the
+memories and the bridge must carry no traffic. ``test_mbist_en`` must be 0
+in functional operation. The pin also starts a run with ``test_mbist_en`` at
+0, under the same conditions as a start from software.
 
-The bits of BIST_RESULT are assigned to the macros as follows.
+The BIST handshake pins are timed against ``clk`` with the budget of the
+AXI port, 375 ps in and out, in the modes ``func`` and ``bist``.
 
-=======  ======================================
-Bits     Macro
-=======  ======================================
-7:0      merge buffer, lanes 7 to 0
-8        byte-valid mask
-16:9     ROB bank 0, lanes 7 to 0
-24:17    ROB bank 1, lanes 7 to 0
-25       descriptor, H2D Data copy
-26       descriptor, H2D Rsp copy
-27       read order queue
-28       write order queue
-=======  ======================================
+3.3 Arm window
+--------------
 
-2.3 Fail injection
-------------------
+An accepted start sets STATUS.BIST_BUSY and stops the acceptance of AW and
+AR bursts, as CONTROL.DRAIN does. It clears ``test_mbist_done``,
+``test_mbist_fail`` and BIST_CYCLES. The collars stay on the functional side
+for an arm window of 8 cycles, so that a burst accepted in the cycles before
+the stop has reached the tracker or the status. The controller then waits
+until the bridge is idle again, switches every collar to the BIST side and
+clears the fail flags with its first operation. Time spent waiting is
+counted in BIST_CYCLES. AW and AR stay stopped until the run ends, whatever
+CONTROL.DRAIN holds.
+
+4. Results
+==========
+
+``test_mbist_done``, ``test_mbist_fail``, STATUS.BIST_DONE and
+STATUS.BIST_FAIL keep the result of the last run until the next accepted
+start or a core reset. BIST_RESULT keeps its flags until the first
+operation of the next run, and during a run it shows the macros that have
+failed so far.
+
+The bits of BIST_RESULT name the macros below. The instances are those of
+the netlist and the layout.
+
+=====  ============================  =================================================
+Bit    Macro                         Instance
+=====  ============================  =================================================
+0      merge buffer, lane 0          ``u_lanes.gen_lane[0].u_lane.u_mb_mem.u_macro``
+1      merge buffer, lane 1          ``u_lanes.gen_lane[1].u_lane.u_mb_mem.u_macro``
+2      merge buffer, lane 2          ``u_lanes.gen_lane[2].u_lane.u_mb_mem.u_macro``
+3      merge buffer, lane 3          ``u_lanes.gen_lane[3].u_lane.u_mb_mem.u_macro``
+4      merge buffer, lane 4          ``u_lanes.gen_lane[4].u_lane.u_mb_mem.u_macro``
+5      merge buffer, lane 5          ``u_lanes.gen_lane[5].u_lane.u_mb_mem.u_macro``
+6      merge buffer, lane 6          ``u_lanes.gen_lane[6].u_lane.u_mb_mem.u_macro``
+7      merge buffer, lane 7          ``u_lanes.gen_lane[7].u_lane.u_mb_mem.u_macro``
+8      byte-valid mask               ``u_lanes.u_mask_mem.u_macro``
+9      ROB bank 0, lane 0            ``u_lanes.gen_lane[0].u_lane.u_rob0_mem.u_macro``
+10     ROB bank 0, lane 1            ``u_lanes.gen_lane[1].u_lane.u_rob0_mem.u_macro``
+11     ROB bank 0, lane 2            ``u_lanes.gen_lane[2].u_lane.u_rob0_mem.u_macro``
+12     ROB bank 0, lane 3            ``u_lanes.gen_lane[3].u_lane.u_rob0_mem.u_macro``
+13     ROB bank 0, lane 4            ``u_lanes.gen_lane[4].u_lane.u_rob0_mem.u_macro``
+14     ROB bank 0, lane 5            ``u_lanes.gen_lane[5].u_lane.u_rob0_mem.u_macro``
+15     ROB bank 0, lane 6            ``u_lanes.gen_lane[6].u_lane.u_rob0_mem.u_macro``
+16     ROB bank 0, lane 7            ``u_lanes.gen_lane[7].u_lane.u_rob0_mem.u_macro``
+17     ROB bank 1, lane 0            ``u_lanes.gen_lane[0].u_lane.u_rob1_mem.u_macro``
+18     ROB bank 1, lane 1            ``u_lanes.gen_lane[1].u_lane.u_rob1_mem.u_macro``
+19     ROB bank 1, lane 2            ``u_lanes.gen_lane[2].u_lane.u_rob1_mem.u_macro``
+20     ROB bank 1, lane 3            ``u_lanes.gen_lane[3].u_lane.u_rob1_mem.u_macro``
+21     ROB bank 1, lane 4            ``u_lanes.gen_lane[4].u_lane.u_rob1_mem.u_macro``
+22     ROB bank 1, lane 5            ``u_lanes.gen_lane[5].u_lane.u_rob1_mem.u_macro``
+23     ROB bank 1, lane 6            ``u_lanes.gen_lane[6].u_lane.u_rob1_mem.u_macro``
+24     ROB bank 1, lane 7            ``u_lanes.gen_lane[7].u_lane.u_rob1_mem.u_macro``
+25     descriptor, H2D Data copy     ``u_host_rx.u_desc_data_mem.u_macro``
+26     descriptor, H2D Rsp copy      ``u_host_rx.u_desc_rsp_mem.u_macro``
+27     read order queue              ``u_read_order.u_queue_mem.u_macro``
+28     write order queue             ``u_write_order.u_queue_mem.u_macro``
+=====  ============================  =================================================
+
+5. Fail Injection
+=================
 
 BIST_INJECT tests the BIST and its result path. While BIST_INJECT.ENABLE is
-1, the collar of the macro numbered BIST_INJECT.MACRO (the bit number in
-BIST_RESULT) compares against the inverted expected data. Every read of that
-macro then fails, so its BIST_RESULT bit and ``test_mbist_fail`` are 1 after
-the next run, and no other bit changes. A MACRO value above 28 selects no
-macro. The setting takes effect at the next run and should be cleared
-afterwards.
+1, the collar of the macro numbered BIST_INJECT.MACRO (its bit in
+BIST_RESULT) compares against the inverted expected data, so every read of
+that macro fails. The setting takes effect a few cycles after the write,
+also during a run, and the flag stays set once it has failed. After a run
+with a macro made to fail, its BIST_RESULT bit and ``test_mbist_fail`` are
+1 and no other bit changes. A MACRO value above 28 selects no macro.
+Software must clear BIST_INJECT after the test, and a core reset clears it.
 
-3. Test Mode
+6. Resets and Accesses During a Run
+===================================
+
+The table gives the effect of each event during a run.
+
+============================  ================================================
+Event during a run            Effect
+============================  ================================================
+core reset (``rst_n``)        the run ends; the collars return to the
+                              functional side; ``test_mbist_done``,
+                              ``test_mbist_fail``, STATUS, BIST_RESULT,
+                              BIST_CYCLES and BIST_INJECT read 0; the
+                              bridge serves traffic as after any core reset
+APB reset (``presetn``)       the run goes on and completes with its normal
+                              length and results; APB accesses resume after
+                              the reset as usual
+read of any register          allowed; STATUS.BIST_BUSY reads 1 and
+                              BIST_RESULT the flags so far
+write of BIST_CONTROL.START   ignored; the run keeps its length
+write of BIST_INJECT          takes effect at once (section 5)
+write of CONTROL.DRAIN        allowed; AW and AR stay stopped until the run
+                              ends
+AXI AW or AR offered          not accepted until the run ends
+============================  ================================================
+
+7. Test Mode
 ============
 
-While ``test_mbist_en`` is 1, every collar is held on the BIST side whether a
-run is in progress or not, so the functional side has no access to the
-memories. A run is started by a rising edge of ``test_mbist_start`` and
-behaves as in section 2. The tile's test controller reads
-``test_mbist_done`` and ``test_mbist_fail``, and the per-macro flags remain
-readable over APB.
+In the mode ``bist`` the constraints hold ``test_mbist_en`` at 1, and the
+collar muxes are timed at 1.2 GHz on the same macro paths as in ``func``,
+with no exception. A run started from the pin in the mode ``func``
+(``test_mbist_en`` at 0) behaves the same, since the controller switches the
+collars for the length of the run.
+
+8. Checks
+=========
+
+The table names the run and check that covers each value of this note.
+
+=====================================  ==========  =========================================
+Value or rule                          Run         Check
+=====================================  ==========  =========================================
+register offsets, fields, reset        ``apb``     reset values, field masks, read-only
+values, access time                                writes, 6 ``pclk`` cycles an access
+3,597 cycles, done from the 3,598th    ``bist``    run from the pin with the bridge idle
+edge, 2,997.1 ns                                   (``FIGURE bist_cycles``)
+start ignored during a run             ``bist``    START write in the middle of the first
+                                                   run, which keeps 3,597 cycles
+start ignored with lines in flight     ``bist``    START write and pin pulse with the host
+                                                   holding four lines
+arm window and AXI stop                ``bist``    AR accepted in the arm window is
+                                                   served before the run; no AR accepted
+                                                   during the run; BIST_CYCLES above
+                                                   3,597 and equal to the bench's count
+software sequence of section 3.1       ``bist``    two runs with DRAIN, IDLE, START,
+                                                   BIST_DONE, STATUS = 0xD, BIST_CYCLES
+                                                   = 3,597
+result bit of every macro              ``bist``    each macro made to fail in turn during
+                                                   those runs; every read of BIST_RESULT
+                                                   shows only the macros made to fail so
+                                                   far; 0x00FFFFFF and 0x1F000000 at the
+                                                   end of the two runs
+MACRO above 28                         ``bist``    a run with MACRO of 29 to 31 passes
+injection from the pin, func mode      ``bist``    one macro, chosen by the seed, fails
+                                                   alone
+core reset during a run, pin held      ``bist``    results, STATUS, BIST_CYCLES and
+at 1                                               BIST_INJECT read 0; no run starts;
+                                                   a read and a partial write complete
+APB reset during a run                 ``bist``    ``presetn`` for 40 ns in the first run,
+                                                   which keeps 3,597 cycles
+=====================================  ==========  =========================================
+
+Some statements rest on the RTL alone, without a run that shows them:
+BIST_CYCLES stopping at 65,535 (the testbench's watchdog ends any run that
+waits that long), the exclusion of the functional side while
+``test_mbist_en`` is 1, and the assignment of each bit to its instance,
+which the testbench cannot see since it drives only the ports. The
+injection walk shows that each BIST_INJECT.MACRO value sets its own bit of
+BIST_RESULT and no other. The memory model of the testbench has no faults,
+so the runs show that a fault-free macro passes every element, not which
+faults the algorithm finds.

@@ -1,0 +1,322 @@
+=========================================
+Ishigaki-CAB: Integration Notes
+=========================================
+
+1. Design
+=========
+
+Ishigaki-CAB is hardened once as the block ``ishigaki_cab`` and placed twice
+in the CXL hard tile, once behind each CXL x16 port. Each copy faces the
+fabric adapter with its AXI port on the north edge and the link layer with
+its CXL.cache channels on the south edge. Supplies, clocks, resets, APB and
+test enter from the tile on the west edge and from above. The ports and
+registers are specified in the Ishigaki-CAB Interface Specification, and the
+BIST in the Ishigaki-CAB Memory BIST Programming Note.
+
+The figures below that depend on the layout come from run R06, whose netlist
+has 112 tracker entries. Each names its run, and the release layout of the
+48-entry netlist replaces them. Figures that rest on the register file's
+typical-only view are estimates and are marked so.
+
+2. Placement
+============
+
+2.1 Outline and orientation
+---------------------------
+
+The block is a rectangle with its origin at the lower left corner. Its core
+lies four rows (1.08 um) inside the die on every side, and that band holds
+no cells. The outline is given below.
+
+==================  =====================  ======
+Item                Value                  Run
+==================  =====================  ======
+Die                 292.194 x 146.070 um   R06
+Core                290.034 x 143.910 um   R06
+Margin round core   1.08 um                R06
+==================  =====================  ======
+
+The block may be placed in R0 or mirrored about the vertical axis (MY). Both
+keep the AXI pins on the north edge and the CXL.cache pins on the south
+edge. In MY the west pins face east, and a pin at x lies at the die width
+minus x. No other orientation keeps the edges facing the adapter and the
+link layer.
+
+2.2 Keep-out and routing
+------------------------
+
+The LEF abstract obstructs M1 to M7 over the whole outline, apart from the
+pins, so the tile routes nothing of its own over the block below M8. M8 and
+M9 carry the tile's grid and nothing of the block. The block adds no
+keep-out outside its outline: its own cells stay 1.08 um inside it, and the
+tile leaves room in front of the north, south and west edges for its wires
+to the pins, whose positions and pitch the pin order gives. The east edge
+has no pins. Placing tile cells or the second copy against the outline has
+not been checked for DRC by this project.
+
+2.3 Pins
+--------
+
+The signal pins are listed in order, with their layer, position and
+interface, in Ishigaki-CAB: Pin Order, which ``make pins_doc`` generates from
+the final DEF. The table summarizes it for run R06.
+
+======  =====  =====  ============================================
+Edge    Pins   Layer  Interfaces, west to east or south to north
+======  =====  =====  ============================================
+north   1,282  M5     AXI data lanes 0 to 3, AXI control, AXI data
+                      lanes 4 to 7
+south   1,218  M5     CXL.cache data lanes 0 to 3, requests,
+                      responses and credits, data lanes 4 to 7
+west    122    M4     APB, ``presetn``, ``pclk``, ``clk``,
+                      ``rst_n``, test
+======  =====  =====  ============================================
+
+The west pins lie between y = 64.380 and 75.996 um, with ``clk`` at
+y = 73.020 um (R06).
+
+3. Power
+========
+
+3.1 Supply pins and grid
+------------------------
+
+VDD and VSS are straps on M7 that run the full height of the block. They are
+the block's supply pins, and the tile joins them from its M8 and M9 grid.
+The table gives them for run R06.
+
+============  ===============================================
+Item          Value (R06)
+============  ===============================================
+VDD straps    53, 0.544 um wide, every 5.4 um
+VSS straps    54, 0.544 um wide, every 5.4 um
+Offset        VDD and VSS alternate 2.7 um apart
+Extent        y = 0 to 146.070 um, the whole die height
+Positions     Ishigaki-CAB: Pin Order, section 5
+============  ===============================================
+
+3.2 Static drop
+---------------
+
+The static drop limit of 3% per rail is shared between the levels, because
+the drops add: 1.5% for the block from its M7 pins to its cells, and 1.5%
+for the tile from its supply to the M7 pins. The block's analysis holds
+every M7 strap at the supply along its whole length, so the drop along M7
+between the tile's M8 crossings counts in the tile's share.
+
+=======  ====================  ======  =======
+Rail     Block drop            Limit   Run
+=======  ====================  ======  =======
+VDD      0.99% (6.95 mV)       1.5%    R06
+VSS      0.92% (6.44 mV)       1.5%    R06
+=======  ====================  ======  =======
+
+These drops are estimates, since they rest on the macros' power (section
+3.3).
+
+3.3 Power on the workload
+-------------------------
+
+The sign-off command's power analysis of run R06 used the activity of the
+``workload`` run of the testbench (reads and full-line writes on eight IDs)
+in the mode ``func`` at the typical corner. The register files' power comes
+only from their typical-only view and the specification's 1.5 mW per macro,
+so every figure is an estimate. The activity has no glitches.
+
+=======================  ==========  =====
+Component                Power (mW)  Run
+=======================  ==========  =====
+Total                    282.2       R06
+Macros (29)              235.0       R06
+Clock network            12.9        R06
+Leakage                  3.9         R06
+=======================  ==========  =====
+
+At 0.70 V the total draws about 403 mA on each rail of one copy, so the two
+copies draw about 806 mA.
+
+4. Clocks and Resets
+====================
+
+4.1 Clocks
+----------
+
+The table gives the clocks of each mode. Both are driven into the west edge
+and are asynchronous to each other.
+
+========  ===========================  ======================================
+Clock     Period                       Use
+========  ===========================  ======================================
+``clk``   833 ps in func and bist,     every register but the APB interface,
+          10 ns in shift               and in shift the APB interface too
+``pclk``  10 ns in func and bist       APB interface, unused in shift
+========  ===========================  ======================================
+
+``clk`` runs from its pin along a trunk of four buffers to the die centre,
+where the tree builder balances every register below it. The tile sees the
+insertion delay below from the ``clk`` pin to the block's registers, which
+the Liberty views carry in their arcs.
+
+======  ====================  ==============  =====
+Corner  Mean arrival (ps)     Range (ps)      Run
+======  ====================  ==============  =====
+SS      345                   331 to 365      R06
+TT      257                   244 to 271      R06
+FF      207                   195 to 219      R06
+======  ====================  ==============  =====
+
+4.2 Resets
+----------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+two-stage synchronizers in their own domains. Each must be held low for at
+least 40 ns with both clocks running, as the Interface Specification gives
+in section 7. Either can be applied alone.
+
+``rst_n`` must also reset the link layer's CXL.cache credit and message
+state, and the two should be released together. After release the block
+counts D2H credit returns from its first cycle out of reset and returns its
+8 credits of each H2D channel from 16 cycles after its release. The link
+layer must start to return its D2H credits a fixed number of cycles after
+its own release, more than the largest skew between the two releases,
+because a return that arrives while the block is in reset is lost. The
+``reset_core`` run of the testbench releases the link layer one cycle
+before and one cycle after ``rst_n`` and checks both orders.
+
+A core reset with lines in flight is fatal to coherence for the host. Before
+``rst_n``, software sets CONTROL.DRAIN and waits for STATUS.IDLE.
+
+5. Port Timing
+==============
+
+The views and the sign-off timing assume the port conditions below, from
+the constraints and the sign-off configuration. The external delays count
+from the mean clock arrival at the block's registers (section 4.1), and
+every minimum delay is 0.
+
+=====================================  ======  ==================  ==============
+Ports                                  Clock   func and bist       shift
+=====================================  ======  ==================  ==============
+``axi_*``                              clk     375 ps              5 ns
+``h2d_*``, ``d2h_*``                   clk     540 ps              5 ns
+``apb_*``                              pclk    5 ns                5 ns on clk
+``test_mbist_start``, ``_done``,       clk     375 ps              5 ns
+``_fail``
+``test_scan_in``, ``test_scan_out``    clk     375 ps              5 ns
+=====================================  ======  ==================  ==============
+
+Every input, the clocks included, is driven by a ``BUFx2_ASAP7_75t_R``, and
+every output drives 4 fF, about three buffer inputs and 10 um of wire.
+``rst_n`` and ``presetn`` reach every synchronizer and port gate within one
+core cycle (833 ps), with 416 ps of recovery slack at SS in run R06.
+``test_mode``, ``test_scan_en`` and ``test_mbist_en`` are static within a
+mode and are not timed.
+
+The Liberty views are written from the functional constraints without the
+driving cell, which a timing model would count into every arc. The tile's
+timing therefore adds its own driver and load.
+
+6. Hold Margin
+==============
+
+The block meets hold with a minimum input and output delay of 0 at its mean
+clock arrival. The table gives the worst hold slack of run R06 in the
+sign-off command's timing, by kind of path.
+
+==============================  ==========  ==========  ==========
+Path (R06)                      SS          TT          FF
+==============================  ==========  ==========  ==========
+input port to register, func    +9.9 ps     +6.1 ps     +1.3 ps
+input port to register, shift   +10.7 ps    +6.7 ps     +1.0 ps
+register to register            +26.0 ps    +17.2 ps    +9.7 ps
+register to output port         +98.2 ps    +70.1 ps    +52.9 ps
+==============================  ==========  ==========  ==========
+
+A flat or hierarchical timing of the tile should therefore expect about
+1 ps of hold margin at the block's inputs at FF. An input that changes
+earlier than the block's mean clock arrival fails hold inside the block, so
+hold at the block's inputs must be met by delay on the tile's side. Paths
+through a register file are estimates, since its view is typical only and
+takes a 10% derate. A flat timing of the tile with both copies has not been
+run.
+
+7. Test
+=======
+
+7.1 Scan
+--------
+
+Scan shift runs on ``clk`` at 10 ns with ``test_mode`` and ``test_scan_en``
+at 1. ``test_mode`` moves the APB flops onto ``clk`` through the test clock
+mux. Chain i runs from ``test_scan_in[i]`` to ``test_scan_out[i]``, begins
+and ends near the west edge, and shifts on the rising edge.
+
+===========================  ==========================================  =====
+Item                         Value                                       Run
+===========================  ==========================================  =====
+Chains                       12                                          R06
+Length                       2,267 to 2,268 flip-flops                   R06
+Lockup latch                 one, before the APB flops at the tail of    R06
+                             chain 7 (``scan_lockup_7``)
+===========================  ==========================================  =====
+
+``make scan_sim`` shifts through every chain of the final netlist and prints
+each chain's length and whether it inverts the data; the inversion is not
+recorded for run R06. Only shift is a timed test mode of the constraints.
+
+7.2 Memory BIST
+---------------
+
+The tile's test controller drives ``test_mbist_en`` and
+``test_mbist_start`` and reads ``test_mbist_done`` and
+``test_mbist_fail``. ``test_mbist_en`` must be 0 in functional operation.
+The sequence and the result bits are given in the Ishigaki-CAB Memory BIST
+Programming Note. A run takes 3,597 cycles (``bist`` run of the testbench).
+
+8. Views
+========
+
+``make views`` writes the hand-off views of the final layout into
+``build/views``. The files are listed below.
+
+====================================  ==============================================
+File                                  Content
+====================================  ==============================================
+``ishigaki_cab.gds``                  layout, merged with the kit's cell layouts
+``ishigaki_cab.lef``                  abstract: pins, M7 supply straps, M1 to M7
+                                      obstructed over the outline
+``ishigaki_cab.v``                    final netlist, with the scan chains
+``ishigaki_cab_SS.lib``, ``_TT``,     timing model of each corner, from the
+``_FF``                               functional constraints without the driving
+                                      cell, each written in a session of its own
+``ishigaki_cab_SS.spef``, ``_TT``,    extracted parasitics of each corner
+``_FF``
+``sdc/ishigaki_cab_func.sdc``,        effective constraints of each mode, with the
+``_bist``, ``_shift``                 port budgets resolved against the layout's
+                                      clock tree
+``ishigaki_cab_pins.csv``             pin order, one row a pin
+``bist.rst``                          the Memory BIST Programming Note
+====================================  ==============================================
+
+The pin order document, Ishigaki-CAB: Pin Order, is written by
+``make pins_doc`` from the same final DEF, and ``make check_pins`` fails when
+it no longer matches the layout.
+
+9. Estimates and Open Items
+===========================
+
+The register file has a typical-only view. Every timing figure of a path
+through a macro, the power, the static drop and the macro arcs of the
+Liberty views rest on it and are estimates.
+
+The following were not run or have no verdict:
+
+* The sign-off command's timing audit (clocks, sdc, constrained,
+  exceptions) has finished in no run, as ``signoff/pending`` records.
+* No flat or hierarchical timing of the tile with the block's views or
+  netlist, and no check of the two copies placed together, mirrored or
+  abutted.
+* The figures of run R06 are those of the 112-entry netlist. The release
+  layout of the 48-entry netlist changes the outline, the pin positions,
+  the supply straps, the chain lengths, the clock arrival, the hold margins
+  and the power.
