@@ -102,6 +102,60 @@ dict for {macro pins} $macro_pins {
 }
 utl::info FLW 951 "clock tree: $index macros hung on the register tree"
 
+# ------------------------------------------------------------------------------
+# Long leaf nets
+# ------------------------------------------------------------------------------
+# The tree was built without the macro buffers. Where several of them hang on
+# one leaf net that then spans more than 60 um, the net's own clock gates saw
+# up to 72 ps at TT (run R07, a leaf of the south-west merge buffers). Such a
+# group gets a driver of its own at its centre, so the leaf keeps its own
+# loads and the macros take one stage more.
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set groups {}
+foreach inst [$block getInsts] {
+  if {[string match macro_clock_buffer_* [$inst getName]]} {
+    dict lappend groups [[$inst findITerm A] getNet] $inst
+  }
+}
+
+set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set long_limit [expr {60 * $dbu}]
+set drivers 0
+dict for {net buffers} $groups {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $buffers] < 2 || $span <= $long_limit} continue
+
+  set driver [odb::dbInst_create $block $driver_master "macro_clock_driver_$drivers"]
+  set group_net [odb::dbNet_create $block "macro_clock_group_$drivers"]
+  [$driver findITerm A] connect $net
+  [$driver findITerm Y] connect $group_net
+  set x 0
+  set y 0
+  foreach buffer $buffers {
+    [$buffer findITerm A] connect $group_net
+    lassign [pin_centre [$buffer findITerm A]] bx by
+    set x [expr {$x + $bx}]
+    set y [expr {$y + $by}]
+  }
+  $driver setLocation [expr {$x / [llength $buffers]}] [expr {$y / [llength $buffers]}]
+  $driver setPlacementStatus PLACED
+  utl::info FLW 954 [format "clock tree: %d macro buffers on %s (%.1f um) get a driver" \
+                       [llength $buffers] [$net getName] [expr {double($span) / $dbu}]]
+  incr drivers
+}
+
 source flow/scan_reorder.tcl
 
 # ------------------------------------------------------------------------------

@@ -31,7 +31,10 @@ proc spread_pins {pins edge from to} {
   if {$pitch < 2 * $track} {
     utl::error FLW 910 "$count pins do not fit between $from and $to on the $edge edge"
   }
-  set start [expr {($from + $to - ($count - 1) * $pitch) / 2.0}]
+  # The first pin is put on a track once and the rest follow in whole
+  # pitches. Rounding each pin alone from a start half a track off the grid
+  # set pairs of pins one track apart.
+  set start [on_track [expr {($from + $to - ($count - 1) * $pitch) / 2.0}]]
   set y [expr {$edge eq "north" ? $die_y1 : 0.0}]
   set index 0
   foreach pin $pins {

@@ -93,6 +93,16 @@ lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["model/fakeregfile_128x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Power workload
+# ------------------------------------------------------------------------------
+# The workload run first measures throughput against a host at the 96-cycle
+# bound; the activity is taken from its second phase, whose host answers in
+# 20 to 92 cycles and so keeps more lines moving.
+[power]
+from_ns = "power_from_ns"
+to_ns   = "power_to_ns"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]
@@ -184,7 +194,7 @@ reason = "response fields held stable from before the acknowledge toggle until t
 
 [[crossing]]
 scheme = "other"
-from   = ["u_apb.apb_prdata*"]
+from   = ["u_apb.*"]
 to     = ["test_scan_out*"]
 modes  = ["func", "bist"]
-reason = "scan output of the chain that ends in APB flops; it carries data only in shift, where those flops run on clk"
+reason = "scan output of the chain that ends in APB flops (the stitch picks which one by location); it carries data only in shift, where those flops run on clk"
