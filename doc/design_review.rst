@@ -235,3 +235,176 @@ counterexample is a directed case of the testbench.
      - Host rule: such data is sent only with no snoop to the line
        unanswered, and no snoop to the line comes between it and the GO.
      - message model; ``reissue`` (model case 5)
+
+5. Re-sized Plan Review
+=======================
+
+The plan, the floorplan document, the constraints and the locked limits were
+read again after the tracker was cut to 48 entries, and their figures were
+checked against the layout of run R07 (die 261.360 x 130.680 um). Pin,
+macro and cell positions were taken from R07's placed and routed DEF files.
+Slack, clock-pin slew and clock arrival come from a timing session of R07's
+routed DEF and its extracted parasitics, with R07's written constraints, at
+the SS, TT and FF corners of the kit. The testbench was not run for this
+review, and the sign-off command was not run on R07.
+
+.. list-table:: Findings of the re-sized plan review
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing or risky case
+     - Severity
+     - Fix or decision
+     - Covered by
+   * - 26
+     - The outline was recomputed: 20,614.8 um2 of cells, scan increase
+       and macros at 62% need 33,249.7 um2, which rounds to 476 rows and
+       4,800 sites (33,312.4 um2, 61.9%). The utilization then rises to
+       64.1% at placement (82,094 cells and 5,769 taps), 65.7% after the
+       clock tree and 66.3% when routed (88,498 cells). The routed figure
+       lies 0.3 points outside the floorplan targets' window of 62 +/- 4.
+     - low
+     - None needed. The targets read the placed database, which has 1.9
+       points left, and 82,094 placed cells agree with the plan's estimate
+       of about 83,000.
+     - floorplan targets (``make targets``) on each placed layout
+   * - 27
+     - The north edge holds 1,282 pins (eight lanes of 136 at 0.192 um and
+       194 control pins at 0.096 um over 18.5 um of the 26.8 um spine), the
+       south edge 1,218 and the west edge 122 at 0.096 um. Eight pairs of
+       control pins on each of the north and south edges stand one track
+       (0.048 um) apart, against the pin placement's own rule of two
+       tracks (``axi_awaddr[8]`` and ``[9]`` at 130.188 and 130.236 um,
+       ``h2d_req_addr[9]`` and ``[10]`` at 131.724 and 131.772 um). The
+       first position of the spread falls half a track off the grid
+       (121.236 um), and each pin is rounded to a track alone.
+     - low
+     - Fixed. The first pin of a spread is put on a track once and the
+       rest step in whole pitches. Detailed routing of R07 had left no
+       violation at these pins.
+     - ``doc/pins.rst``, generated from the final layout (the floorplan
+       targets check edges and lanes, not pitch)
+   * - 28
+     - The channels are 10.104 um wide (10.056 um at the spine). Each
+       wrapper strip of 3.969 x 33.6 um holds 94 to 122 cells (34.2 to
+       35.9 um2, 93 flip-flops), 26% to 27% of its area, and the mask's
+       whole channel is at 11.5%. Routing is the tighter resource: the
+       fullest area of global routing lies in lane 1's ROB channel at
+       (44.5, 91.2) um, at 99% of what detailed routing can fill.
+     - low
+     - None needed for the cells. Note that repair buffers placed in a
+       north channel land in the block's tightest routing.
+     - router DRC count of each layout run (R07: 0)
+   * - 29
+     - The bands are 12.05 um (north), 35.23 um (middle) and 14.04 um
+       (south), with cells on 68.3%, 68.0% and 73.4% of their free rows.
+       The tracker area is 95.7 x 72.8 um and holds 4,642 um2 of cells at
+       placement (66.6%), with 78% of the tracker's flip-flop area inside.
+       The W port register (1,152 flip-flops) stands in the middle band
+       (median height 58.9 um), not in the north band, because it drives
+       the merge-buffer macros directly. Its wires from the ``axi_wdata``
+       pins run up to 139.5 um.
+     - low
+     - None needed. The AXI inputs keep +109.4 ps at SS with these wires.
+       The floorplan document should say that the W port register follows
+       its merge-buffer loads.
+     - floorplan targets (tracker item); sign-off slack check
+   * - 30
+     - The CXL.cache inputs have the least slack of any port at SS:
+       +15.3 ps on ``h2d_data_data[394]`` into its D0 register and
+       +15.7 ps on the ``h2d_req_addr`` inputs into the search-line copies.
+       The outputs keep +65.0 ps (CXL.cache) and +115.2 ps (AXI). Wire is
+       not the limit. The 0 ps minimum input delay needs every
+       ``h2d_data_data`` input to carry two to five hold buffers (1,796 of
+       the block's 4,874), 142.6 ps at SS on the worst path, while its hold
+       slack at FF is +23.9 ps. The 5% derates on about 320 ps of clock
+       latency also cost about 32 ps on every port path, because a port
+       path gets no reconvergence credit.
+     - medium
+     - Keep the slack positive in the sign-off command's own extraction.
+       If it falls below zero, bound the hold repair at these inputs by the
+       setup margin before anything else, and do not lengthen the clock
+       latency.
+     - sign-off slack check at SS and FF
+   * - 31
+     - The trunk is four BUFx12f over 128.6 um, reaching the tap at
+       110.7 ps at SS. The tree's latency is 320.8 to 357.4 ps, and the
+       port registers lie within -9.9 to +7.0 ps of the mean arrival at SS.
+     - low
+     - None needed. The bar is 30 ps.
+     - sign-off clocks check
+   * - 32
+     - Every macro clock pin reads 84.3 to 86.6 ps at SS, driven by one
+       BUFx6f per macro into its two 25 fF pins. With the typical
+       libraries that the views use, the worst reads 59.3 ps at TT, as in
+       R06 (59.6 ps), against the sign-off bar of 60 ps.
+     - medium
+     - Fixed. Each macro is driven by a BUFx12f: 37.7 ps at TT and
+       51.4 ps at SS on the same net (the Floorplan and Power Grid
+       document, section 6).
+     - sign-off clocks check at TT; route check clock-pin slew at each
+       corner
+   * - 33
+     - One leaf net of the tree (``clknet_leaf_2_clk_tap``, a BUFx16f at
+       (42.4, 13.2) um) feeds the read-gate clock gates of merge lanes 0 to
+       2 and the mask, three tree buffers and four macro clock buffers, over
+       104 um of half-perimeter. Ten of its pins read 61.4 to 72.3 ps at TT
+       and 62.3 to 73.7 ps at SS, because the wire dominates. The macros
+       were hung on the nets of their read gates after the tree was built.
+       The route check reads only register clock pins, so it does not see
+       these pins.
+     - medium
+     - Fixed. A group of macro buffers that leaves its leaf net over
+       60 um gets a BUFx16f of its own at its centre. After the fix the
+       worst register clock pin reads 37.4 ps at TT and the worst clock
+       gate 46.8 ps. Inside the tree, the inputs of the buffers at the
+       root of two gated branches read 65.9 ps and the test clock mux's
+       clk input 59.6 ps; these are no register's clock pin.
+     - sign-off clocks check at TT; route check clock-pin slew at each
+       corner
+   * - 34
+     - The plan takes 108 cycles of entry life for every request, which
+       gives 444 lines per 1,000 cycles against a goal of 435. A full-line
+       write lives about three cycles longer than a read. Its entry waits
+       for P0 to P2, the D2H Data pick and five cycles to the pins after
+       its GO_WritePull, where a read retires at D4. With about 111 cycles
+       for writes, the workload's even mix gives about 438, which is 0.8%
+       above the goal before any arbitration loss.
+     - medium
+     - Read the ``workload`` figure at the host bound against 435 before
+       sign-off. If it misses, derive the entry life per request type in
+       the plan. E = 56 (78,298 synthesized cells, run R07) is the next
+       size that the requirements accept.
+     - ``workload`` (``FIGURE lines_per_kcycle``)
+   * - 35
+     - The plan's partial-write bound 48/(108+100p) binds before 1/(1+p)
+       for every p, since 48(1+p) < 108+100p. The ``partial`` run on the
+       48-entry RTL still computes 128/(108+100p), with the host answering
+       in 20 to 92 cycles. It printed 430 lines per 1,000 cycles at
+       p = 0.49 against bounds of 671 and 815, and failed its floor of
+       three quarters of the bound. Row 6 of this table also names the
+       128-entry bound.
+     - medium
+     - The testbench derives the entries bound from ENTRIES, measured with
+       the host at its bound (48,000/157, about 306, at p = 0.49).
+     - ``partial``
+   * - 36
+     - With 48 entries, at most about 55 merge-buffer slots are in use
+       (48 entries, six places from R2 to R5 and slots on their way back
+       to the free list), so more than 70 of the 128 slots are never used
+       and a write line never waits for a free slot. Only
+       CQIDs 0 to 47 of the 128 descriptor words are used. The ROB's 256
+       slots and the 128 order-queue words are reserved per burst at
+       acceptance and are not tied to E. The 7-bit CQID holds any E up to
+       128, and no rule of the plan needs E above a given value. The
+       CQID case of the testbench fills ENTRIES/16 bursts of 16 lines, so
+       it needs E to be a multiple of 16. The plan's figure of about 670
+       lines for 128 write words at 200-cycle completions is 640, and the
+       entries bind first at 240.
+     - low
+     - None needed. The 29 macros of 128 words are set by the
+       requirements. A coverage point on the wait for a free merge-buffer
+       slot cannot be reached at E = 48, and should be listed with this
+       reason if coverage reports it.
+     - coverage check; CQID case of the testbench
