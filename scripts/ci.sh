@@ -42,6 +42,7 @@ else
   failures+=("early (no placed DEF)" "floorplan (no placed DEF)")
 fi
 step route make check_route
+step pins make check_pins
 step scan make scan_sim
 step equiv make equiv
 

@@ -39,6 +39,7 @@ step views make views
 step command signoff run "$config" -j "$jobs" --out build/signoff/ishigaki_cab "${record[@]}"
 step floorplan make targets
 step route make check_route
+step pins make check_pins
 step scan make scan_sim
 step xcheck make xcheck
 step equiv make equiv
