@@ -177,6 +177,12 @@ routes would use more than 80% of the tracks. This leaves room for the clock
 tree, the hold buffers and the repair that follow placement, which add about
 two points of utilization.
 
+The placer takes the W port register (1,152 flip-flops) to the band between
+the rows rather than the north band, because it drives the merge-buffer
+macros of the south row directly. Its wires from the ``axi_wdata`` pins are
+then up to 140 um long, and the AXI inputs still keep about 109 ps at SS
+(run R07).
+
 6. Clock Tree
 =============
 
@@ -193,6 +199,28 @@ macro then gets a buffer of its own beside its pins, fed from the net that
 clocks its read data register's clock gate, so that the macro runs on the
 ungated clock within a gate delay of that register.
 
+The two clock pins of a register file (rclk and wclk, 25 fF each) lie
+0.14 um apart at the top of its pin edge, and the buffer stands 1.5 um
+outside the macro at their height, so its net is about 2 um long and the
+pins are nearly all of its load. The buffer is therefore sized for 50 fF.
+The table below gives the worst macro clock pin for each size tried on the
+routed layout of run R07, against the 60 ps to which the sign-off command
+holds clock pins at TT.
+
+==========  ==========  ==========
+Buffer      TT          SS
+==========  ==========  ==========
+BUFx6f      59.3 ps     86.6 ps
+BUFx8       49.5 ps     70.3 ps
+BUFx10      42.5 ps     59.1 ps
+BUFx12f     37.7 ps     51.4 ps
+BUFx16f     33.3 ps     43.8 ps
+==========  ==========  ==========
+
+BUFx12f is used. With it the worst clock pin of the whole tree is a read
+data register of a ROB bank, at 48.5 ps at TT and 56.9 ps at SS, which the
+route check reports in every mode and corner (run R07).
+
 Once the tree stands, each scan chain keeps its flops, its first and its
 last, but takes them leaf by leaf of the tree, in the order in which the
 stitch reached each leaf. Links between leaves missed hold by up to the
@@ -205,8 +233,8 @@ and setup and hold are repaired at both corners with a hold margin of 10 ps.
 
 Signals route on M2 to M7 and clocks on M4 to M7. Global routing keeps a
 quarter of every layer's tracks in reserve for detailed routing, and the run
-is judged there first. It leaves a few dozen gcell edges one track into that
-reserve and none beyond its tracks, and the global router's estimate of the
+is judged there first. It leaves at most a few dozen gcell edges one track
+into that reserve (one in run R07) and none beyond its tracks, and the global router's estimate of the
 fullest area stays under what detailed routing can fill. Before the M5
 strips at the pin edges, detailed routing left 75 violations at macro pins;
 with them it ends with none.
