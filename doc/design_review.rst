@@ -55,7 +55,7 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - Partial writes cannot run at one line a cycle.
      - high
      - Throughput is derived per request type; partial writes are measured
-       against 1/(1+p) and 128/(108+100p).
+       against 1/(1+p) and E/(108+100p).
      - ``workload``; ``partial``
    * - 7
      - The tracker does not fit in the south spine.
@@ -178,8 +178,8 @@ Changes made after the reviews are listed with the case that they create.
      - medium
      - Kept. AXI order per ID holds, ROB slots are reclaimed in ring order
        either way, and the per-ID lists cost about 48,000 cells and missed
-       the clock by 335 ps. Throughput is measured with host latencies up to
-       96 cycles.
+       the clock by 335 ps. Throughput is measured against a host that
+       answers at its 96-cycle bound.
      - ``order``; ``workload``
    * - 25
      - At 112 tracker entries the block had 107,460 synthesized and 119,765
@@ -372,10 +372,10 @@ review, and the sign-off command was not run on R07.
        for writes, the workload's even mix gives about 438, which is 0.8%
        above the goal before any arbitration loss.
      - medium
-     - Read the ``workload`` figure at the host bound against 435 before
-       sign-off. If it misses, derive the entry life per request type in
-       the plan. E = 56 (78,298 synthesized cells, run R07) is the next
-       size that the requirements accept.
+     - Measured: 437 lines per 1,000 cycles at the bound (436 to 441
+       over seeds 1 to 10), with writes living 111 cycles; the plan now
+       says so. The goal is met with 0.5% to spare, so a change that adds
+       a cycle of entry life misses it.
      - ``workload`` (``FIGURE lines_per_kcycle``)
    * - 35
      - The plan's partial-write bound 48/(108+100p) binds before 1/(1+p)
@@ -386,8 +386,9 @@ review, and the sign-off command was not run on R07.
        three quarters of the bound. Row 6 of this table also names the
        128-entry bound.
      - medium
-     - The testbench derives the entries bound from ENTRIES, measured with
-       the host at its bound (48,000/157, about 306, at p = 0.49).
+     - Fixed in the testbench. The bound is derived from ENTRIES and
+       measured with the host at its bound: 292 against 306 at p = 0.49,
+       with a floor of 90% of the bound.
      - ``partial``
    * - 36
      - With 48 entries, at most about 55 merge-buffer slots are in use

@@ -614,3 +614,13 @@ which binds first for every p.
 
 A host that answers sooner than its bound shortens the entry life, and the
 rate rises in proportion up to the D2H Req limit.
+
+The throughput is measured by the testbench's ``workload`` run against a
+host that answers every request exactly 96 cycles after it, pin to pin. The
+block completes 437 lines per 1,000 cycles there (``FIGURE
+lines_per_kcycle``), below the 444 of a 108-cycle entry life, because a
+full-line write's entry lives about 111 cycles, until its pull data has
+left the pins. The same run then answers in 20 to 92 cycles and completes
+681 lines per 1,000 cycles (``FIGURE spread_lines_per_kcycle``), and the
+power activity is taken from that window. The ``partial`` run measures 292
+lines per 1,000 cycles at p = 0.49, against the bound of 306.
