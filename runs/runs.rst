@@ -6,15 +6,19 @@ Every run that decided something is listed below with the commit it was
 made from. Slack is setup at the slow corner in mode ``func`` unless the
 record says otherwise; "so" marks a figure of the sign-off command's own
 extraction, the others are the flow's, and hold is the worst over the
-modes. A dash means the stage did not produce the figure.
+modes. Area is the standard-cell area without the macros, of the
+synthesized netlist at synthesis and of the final layout in a sign-off
+run. A dash means the stage did not produce the figure or it was not
+recorded.
 
-=====  ========  =========  ===========  ========  ==========  ==========  ========  =====  ==============  =============================
-Run    Commit    Entries    Stage        WNS (ps)  TNS (ns)    Hold (ps)   Overflow  DRC    Cells           Record
-=====  ========  =========  ===========  ========  ==========  ==========  ========  =====  ==============  =============================
-R01    f57f5b1   128/96/64  synthesis    -125 est  -           -           -         -      110,852 (E128)  ``r01_trial_synthesis.rst``
-R02    f57f5b1   128        placement    -295.1    -24.32      -           -         -      124,048 placed  ``r02_placement_e128.rst``
-R03    977cebc   112        GDS          +17.0     0           -0.69 FF    37        0      126,136 placed  ``r03_first_signoff.rst``
-R04    6fbc30f   112        GDS          +8.0      0           +1.4 FF     20        0      119,775 placed  ``r04_route_e112.rst``
-R05    b1cdb1a   112        sign-off     +9.2 so   0           +4.4 FF so  20        0      119,765 placed  ``r05_signoff_e112.rst``
-R06    21c3cd5   112        sign-off     +2.7 so   0           +1.0 FF so  30        0      119,765 placed  ``r06_signoff_e112.rst``
-=====  ========  =========  ===========  ========  ==========  ==========  ========  =====  ==============  =============================
+===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================
+Run  Commit   Entries    Stage      WNS (ps)  TNS (ns)  Hold (ps)   Overflow  DRC  Cells           Area (um2)     Record
+===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================
+R01  f57f5b1  128/96/64  synthesis  -125 est  -         -           -         -    110,852 (E128)  16,074 (E128)  ``r01_trial_synthesis.rst``
+R02  f57f5b1  128        placement  -295.1    -24.32    -           -         -    124,048 placed  -              ``r02_placement_e128.rst``
+R03  977cebc  112        GDS        +17.0     0         -0.69 FF    37        0    126,136 placed  -              ``r03_first_signoff.rst``
+R04  6fbc30f  112        GDS        +8.0      0         +1.4 FF     20        0    119,775 placed  -              ``r04_route_e112.rst``
+R05  b1cdb1a  112        sign-off   +9.2 so   0         +4.4 FF so  20        0    119,765 placed  -              ``r05_signoff_e112.rst``
+R06  21c3cd5  112        sign-off   +2.7 so   0         +1.0 FF so  30        0    119,765 placed  19,399 so      ``r06_signoff_e112.rst``
+R07  26299e2  48         sign-off   +8.8 so   0         +1.6 FF so  4         0    82,094 placed   13,746 so      ``r07_signoff_e48.rst``
+===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================
