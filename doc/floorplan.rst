@@ -164,7 +164,18 @@ between macros: an 11 um stub met one M5 strap of each net and fed its far
 cells through the M1 and M2 rails alone. M5 now repeats at 5.4 um too, so
 every stub meets two straps of each net. The straps take 12% of the tracks
 on M5 and M6 and 20% on M7; global routing still ends with no edge short of
-tracks. The figures of the final layout are given in run R06.
+tracks. The figures of the 112-entry layout are given in run R06.
+
+At 48 entries the macros and their current are the same on a die a fifth
+smaller, and the grid keeps its 5.4 um pitch. The block takes 272 mW on the
+power workload, of which the macros take 235 mW, and the static drop is
+1.40% on VDD and 1.49% on VSS against 1.5% (run R08). The worst points are
+no longer at the macros but at their clock buffers (``macro_clock_buffer_8``
+on VDD and ``macro_clock_buffer_9`` on VSS). Each is a BUFx12f that
+switches its 50 fF every cycle, and it stands in the short row beside a
+macro's pin edge. The margin is therefore small. Moving the buffers into
+the full rows of the channel is the next step if the drop must fall, and
+was not tried.
 
 5. Placement
 ============

@@ -13,10 +13,9 @@ test enter from the tile on the west edge and from above. The ports and
 registers are specified in the Ishigaki-CAB Interface Specification, and the
 BIST in the Ishigaki-CAB Memory BIST Programming Note.
 
-The figures below that depend on the layout come from run R06, whose netlist
-has 112 tracker entries. Each names its run, and the release layout of the
-48-entry netlist replaces them. Figures that rest on the register file's
-typical-only view are estimates and are marked so.
+The figures below that depend on the layout come from run R08, the release
+run of the 48-entry netlist, and each names its run. Figures that rest on
+the register file's typical-only view are estimates and are marked so.
 
 2. Placement
 ============
@@ -31,9 +30,9 @@ no cells. The outline is given below.
 ==================  =====================  ======
 Item                Value                  Run
 ==================  =====================  ======
-Die                 292.194 x 146.070 um   R06
-Core                290.034 x 143.910 um   R06
-Margin round core   1.08 um                R06
+Die                 261.360 x 130.680 um   R08
+Core                259.200 x 128.520 um   R08
+Margin round core   1.08 um                R08
 ==================  =====================  ======
 
 The block may be placed in R0 or mirrored about the vertical axis (MY). Both
@@ -59,7 +58,7 @@ not been checked for DRC by this project.
 
 The signal pins are listed in order, with their layer, position and
 interface, in Ishigaki-CAB: Pin Order, which ``make pins_doc`` generates from
-the final DEF. The table summarizes it for run R06.
+the final DEF. The table summarizes it for run R08.
 
 ======  =====  =====  ============================================
 Edge    Pins   Layer  Interfaces, west to east or south to north
@@ -72,8 +71,8 @@ west    122    M4     APB, ``presetn``, ``pclk``, ``clk``,
                       ``rst_n``, test
 ======  =====  =====  ============================================
 
-The west pins lie between y = 64.380 and 75.996 um, with ``clk`` at
-y = 73.020 um (R06).
+The west pins lie between y = 56.700 and 68.316 um, with ``clk`` at
+y = 65.340 um (R08).
 
 3. Power
 ========
@@ -83,15 +82,16 @@ y = 73.020 um (R06).
 
 VDD and VSS are straps on M7 that run the full height of the block. They are
 the block's supply pins, and the tile joins them from its M8 and M9 grid.
-The table gives them for run R06.
+The table gives them for run R08.
 
 ============  ===============================================
-Item          Value (R06)
+Item          Value (R08)
 ============  ===============================================
-VDD straps    53, 0.544 um wide, every 5.4 um
-VSS straps    54, 0.544 um wide, every 5.4 um
-Offset        VDD and VSS alternate 2.7 um apart
-Extent        y = 0 to 146.070 um, the whole die height
+VDD straps    48, 0.544 um wide, every 5.4 um
+VSS straps    48, 0.544 um wide, every 5.4 um
+Offset        VDD and VSS alternate 2.7 um apart, from VSS at
+              x = 3.780 um to VDD at x = 260.280 um
+Extent        y = 0 to 130.680 um, the whole die height
 Positions     Ishigaki-CAB: Pin Order, section 5
 ============  ===============================================
 
@@ -107,8 +107,8 @@ between the tile's M8 crossings counts in the tile's share.
 =======  ====================  ======  =======
 Rail     Block drop            Limit   Run
 =======  ====================  ======  =======
-VDD      0.99% (6.95 mV)       1.5%    R06
-VSS      0.92% (6.44 mV)       1.5%    R06
+VDD      1.40% (9.80 mV)       1.5%    R08
+VSS      1.49% (10.43 mV)      1.5%    R08
 =======  ====================  ======  =======
 
 These drops are estimates, since they rest on the macros' power (section
@@ -117,23 +117,24 @@ These drops are estimates, since they rest on the macros' power (section
 3.3 Power on the workload
 -------------------------
 
-The sign-off command's power analysis of run R06 used the activity of the
+The sign-off command's power analysis of run R08 used the activity of the
 ``workload`` run of the testbench (reads and full-line writes on eight IDs)
-in the mode ``func`` at the typical corner. The register files' power comes
-only from their typical-only view and the specification's 1.5 mW per macro,
-so every figure is an estimate. The activity has no glitches.
+in its power window, from 4,582 to 6,248 ns, in the mode ``func`` at the
+typical corner. The register files' power comes only from their typical-only
+view and the specification's 1.5 mW per macro, so every figure is an
+estimate. The activity has no glitches.
 
 =======================  ==========  =====
 Component                Power (mW)  Run
 =======================  ==========  =====
-Total                    282.2       R06
-Macros (29)              235.0       R06
-Clock network            12.9        R06
-Leakage                  3.9         R06
+Total                    271.9       R08
+Macros (29)              235.0       R08
+Clock network            10.1        R08
+Leakage                  3.8         R08
 =======================  ==========  =====
 
-At 0.70 V the total draws about 403 mA on each rail of one copy, so the two
-copies draw about 806 mA.
+At 0.70 V the total draws about 388 mA on each rail of one copy, so the two
+copies draw about 777 mA.
 
 4. Clocks and Resets
 ====================
@@ -160,9 +161,9 @@ the Liberty views carry in their arcs.
 ======  ====================  ==============  =====
 Corner  Mean arrival (ps)     Range (ps)      Run
 ======  ====================  ==============  =====
-SS      345                   331 to 365      R06
-TT      257                   244 to 271      R06
-FF      207                   195 to 219      R06
+SS      328                   314 to 354      R08
+TT      243                   232 to 260      R08
+FF      195                   183 to 209      R08
 ======  ====================  ==============  =====
 
 4.2 Resets
@@ -208,7 +209,7 @@ Ports                                  Clock   func and bist       shift
 Every input, the clocks included, is driven by a ``BUFx2_ASAP7_75t_R``, and
 every output drives 4 fF, about three buffer inputs and 10 um of wire.
 ``rst_n`` and ``presetn`` reach every synchronizer and port gate within one
-core cycle (833 ps), with 416 ps of recovery slack at SS in run R06.
+core cycle (833 ps), with 396 ps of recovery slack at SS in run R08.
 ``test_mode``, ``test_scan_en`` and ``test_mbist_en`` are static within a
 mode and are not timed.
 
@@ -220,25 +221,25 @@ timing therefore adds its own driver and load.
 ==============
 
 The block meets hold with a minimum input and output delay of 0 at its mean
-clock arrival. The table gives the worst hold slack of run R06 in the
+clock arrival. The table gives the worst hold slack of run R08 in the
 sign-off command's timing, by kind of path.
 
 ==============================  ==========  ==========  ==========
-Path (R06)                      SS          TT          FF
+Path (R08)                      SS          TT          FF
 ==============================  ==========  ==========  ==========
-input port to register, func    +9.9 ps     +6.1 ps     +1.3 ps
-input port to register, shift   +10.7 ps    +6.7 ps     +1.0 ps
-register to register            +26.0 ps    +17.2 ps    +9.7 ps
-register to output port         +98.2 ps    +70.1 ps    +52.9 ps
+input port to register, func    +33.5 ps    +13.4 ps    +5.9 ps
+input port to register, shift   +31.8 ps    +12.5 ps    +5.3 ps
+register to register            +27.2 ps    +18.1 ps    +8.7 ps
+register to output port         +91.8 ps    +64.2 ps    +43.9 ps
 ==============================  ==========  ==========  ==========
 
 A flat or hierarchical timing of the tile should therefore expect about
-1 ps of hold margin at the block's inputs at FF. An input that changes
+5 ps of hold margin at the block's inputs at FF. An input that changes
 earlier than the block's mean clock arrival fails hold inside the block, so
 hold at the block's inputs must be met by delay on the tile's side. Paths
 through a register file are estimates, since its view is typical only and
-takes a 10% derate. A flat timing of the tile with both copies has not been
-run.
+takes a 10% derate, but none of the worst paths in the table passes through
+one. A flat timing of the tile with both copies has not been run.
 
 7. Test
 =======
@@ -254,15 +255,19 @@ and ends near the west edge, and shifts on the rising edge.
 ===========================  ==========================================  =====
 Item                         Value                                       Run
 ===========================  ==========================================  =====
-Chains                       12                                          R06
-Length                       2,267 to 2,268 flip-flops                   R06
-Lockup latch                 one, before the APB flops at the tail of    R06
-                             chain 7 (``scan_lockup_7``)
+Chains                       12                                          R08
+Length                       1,676 flip-flops in chain 0, 1,675 in the   R08
+                             others
+Inversion                    none in chain 0, chains 1 to 11 invert      R08
+Lockup latch                 one, before the 63 APB flops at the tail    R08
+                             of chain 7 (``scan_lockup_7``)
 ===========================  ==========================================  =====
 
 ``make scan_sim`` shifts through every chain of the final netlist and prints
-each chain's length and whether it inverts the data; the inversion is not
-recorded for run R06. Only shift is a timed test mode of the constraints.
+each chain's length and whether it inverts the data, as it did for the
+table in run R08. Each scan flip-flop
+passes its output on from QN, so a chain with an odd number of flip-flops
+inverts. Only shift is a timed test mode of the constraints.
 
 7.2 Memory BIST
 ---------------
@@ -311,12 +316,6 @@ Liberty views rest on it and are estimates.
 
 The following were not run or have no verdict:
 
-* The sign-off command's timing audit (clocks, sdc, constrained,
-  exceptions) has finished in no run, as ``signoff/pending`` records.
 * No flat or hierarchical timing of the tile with the block's views or
   netlist, and no check of the two copies placed together, mirrored or
   abutted.
-* The figures of run R06 are those of the 112-entry netlist. The release
-  layout of the 48-entry netlist changes the outline, the pin positions,
-  the supply straps, the chain lengths, the clock arrival, the hold margins
-  and the power.

@@ -21,4 +21,5 @@ R04  6fbc30f  112        GDS        +8.0      0         +1.4 FF     20        0 
 R05  b1cdb1a  112        sign-off   +9.2 so   0         +4.4 FF so  20        0    119,765 placed  -              ``r05_signoff_e112.rst``
 R06  21c3cd5  112        sign-off   +2.7 so   0         +1.0 FF so  30        0    119,765 placed  19,399 so      ``r06_signoff_e112.rst``
 R07  26299e2  48         sign-off   +8.8 so   0         +1.6 FF so  4         0    82,094 placed   13,746 so      ``r07_signoff_e48.rst``
+R08  e0524b0  48         release    +10.1 so  0         +5.3 FF so  1         0    81,918 placed   13,791 so      ``r08_release_e48.rst``
 ===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================
