@@ -62,7 +62,8 @@ load_ff = 4
 # ------------------------------------------------------------------------------
 # The scan netlist's cells and the macros at 62% on a 2:1 die, rounded to
 # whole rows and sites; the Ishigaki-CAB Floorplan and Power Grid document
-# gives the derivation.
+# gives the derivation. The die area is the specification's goal, in the
+# limits file.
 [[goal]]
 figure = "die_width_um"
 min    = 261.35
@@ -72,11 +73,6 @@ max    = 261.37
 figure = "die_height_um"
 min    = 130.67
 max    = 130.69
-
-[[goal]]
-figure = "die_area_um2"
-min    = 34154
-max    = 34155
 
 [[goal]]
 figure = "core_area_um2"
