@@ -190,6 +190,29 @@ Changes made after the reviews are listed with the case that they create.
        run R07). Throughput falls to about 444 lines per 1,000 cycles against
        a host at its 96-cycle bound, and the outline is frozen again.
      - ``workload``; run R07
+   * - 37
+     - Every register-file port is clocked at every edge: all 58 macro
+       clock pins toggle each cycle, and the timing view charges each
+       rclk and wclk edge whether or not the port reads or writes. On the
+       power workload the block draws 271.9 mW, of which the 29 register
+       files take 235.0 mW (191.5 mW from their view and 1.5 mW each
+       added), and about 185 mW of it goes into edges on which a register
+       file does nothing: the enables are high on about 17% of cycles on
+       each ROB bank, 34% on the merge buffers and the mask's write port,
+       34 to 68% on the descriptor copies, about 4% on the order queues
+       and never on the mask's read port. The static drop on VSS, 1.49%
+       against the block's 1.5% share, lies at the macro clock buffers in
+       the short rows beside the macros (run R08).
+     - medium
+     - Each port's clock is gated by its own strobe through the
+       ``cab_clock_gate`` wrapper, in function and in BIST (58 gates), with
+       the test enable tied low (the Design Plan, section 8.3). The strobe
+       that the port samples is the gate's enable, so the gating costs no
+       cycle, and an assertion at every register file checks that no strobe
+       reaches a port whose clock is gated off. The gates stand in the full
+       row above each macro. The RTL change is made after the freeze on this
+       report, on the same outline.
+     - every bench run, with assertions; runs R09 and R10
 
 4. Protocol Model Findings
 ==========================

@@ -531,6 +531,17 @@ integrated clock gate with ``test_scan_en`` on its test enable. Port
 registers are enabled flip-flops on the ungated clock, so that their clock
 arrival stays within 30 ps of the mean and the port budgets hold.
 
+Each register file's read and write clocks (rclk and wclk) come through a
+``cab_clock_gate`` of their own, enabled by that port's strobe after the
+BIST collar's mux, so that a macro sees an edge only in a cycle in which
+the port reads or writes, in function and in BIST. The gate's latch takes
+the strobe while the clock is low, which is the value that the port
+samples at the edge, so the gating adds no cycle and no exception. The
+gates are taken off the clock net while the tree is built and are then
+hung, beside their macro, on the net that clocks the macro's read data
+register's gate (the Ishigaki-CAB Floorplan and Power Grid document,
+section 6).
+
 The APB interface runs on ``pclk``. In scan shift the test clock mux
 (``cab_clock_mux``, selected by ``test_mode``) clocks those flip-flops from
 ``clk``, so that every flip-flop shifts on one clock.
@@ -575,6 +586,16 @@ The block has three modes. In ``func`` and ``bist`` the core clock runs at
 ``func``, with no exception. In ``shift`` the core clock runs at 10 ns, the
 APB flip-flops run on it, and ``test_scan_en`` selects the scan path.
 
+The test enables of the 58 register-file clock gates are tied low, not to
+``test_scan_en``. The register files hold no scan flip-flop and need no
+edge to shift, so in ``shift`` their clocks follow the port strobes as in
+function, and the shift of the chains writes nothing beyond what those
+strobes ask. A gate whose test enable is held high passes no edge in the
+flow's timer, which would leave the macro pins untimed in ``shift`` in the
+flow while the sign-off command times them; tied low, the gates are timed
+alike in every mode by both. In capture the gates follow their enables, so
+that the enable logic is tested like any other.
+
 Every flip-flop except the reset synchronizers is replaced by a scan
 flip-flop after the floorplan, and the chains are stitched by placement
 after global placement into 12 chains of equal length within 5%. No chain
@@ -598,7 +619,9 @@ outline is fixed from that run's synthesized netlist: 11,003.1 um2 of cells,
 to whole rows and sites, the die is 261.360 x 130.680 um (34,154.5 um2) and
 the core 259.200 x 128.520 um (33,312.4 um2). From the freeze on, an RTL
 change needs a reason from a report, a review finding or a failing test,
-recorded with the change.
+recorded with the change. Release 1.1 makes one such change: the gating of
+the register files' clocks, for the power of run R08 (the Ishigaki-CAB
+Design Review, row 37). It adds 58 clock gates and keeps the outline.
 
 10. Throughput
 ==============

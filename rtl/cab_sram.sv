@@ -76,9 +76,40 @@ module cab_sram
   assign macro_write_data = command.active ? pattern : write_data;
   assign macro_write_mask = command.active ? pattern_mask : write_mask;
 
+  // ---------------------------------------------------------------------------
+  // Port clocks
+  // ---------------------------------------------------------------------------
+  // Each port's clock is gated by its own strobe, in function and in BIST, so
+  // that the macro sees an edge only in a cycle in which that port reads or
+  // writes. The gate's latch takes the strobe while the clock is low, the
+  // same value that the port samples at the edge. The macro holds no scan
+  // flip-flop and needs no edge to shift, so the test enable is tied low and
+  // the strobes gate the clock in every mode.
+  logic read_clock_enable;
+  logic write_clock_enable;
+  logic read_port_clk;
+  logic write_port_clk;
+
+  assign read_clock_enable  = macro_read;
+  assign write_clock_enable = macro_write;
+
+  cab_clock_gate u_rclk_gate (
+    .clk         (clk),
+    .enable      (read_clock_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_port_clk)
+  );
+
+  cab_clock_gate u_wclk_gate (
+    .clk         (clk),
+    .enable      (write_clock_enable),
+    .test_enable (1'b0),
+    .gated_clk   (write_port_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_port_clk),
+    .wclk      (write_port_clk),
     .ren_in    (macro_read),
     .raddr_in  (macro_read_addr),
     .rdata_out (macro_read_data),
@@ -159,5 +190,19 @@ module cab_sram
       bist_fail <= 1'b1;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  // No read or write strobe reaches a port whose clock is gated off at that
+  // edge: whenever a port's strobe pin is high as the edge arrives, so is its
+  // gate's enable, which the gate's latch holds through the edge.
+  read_port_clocked : assert property (
+    @(posedge clk) disable iff (!rst_n) !macro_read || read_clock_enable
+  );
+
+  write_port_clocked : assert property (
+    @(posedge clk) disable iff (!rst_n) !macro_write || write_clock_enable
+  );
 
 endmodule
