@@ -6,17 +6,22 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Macro clock pins
+# Macro clock gates
 # ------------------------------------------------------------------------------
-# Each macro is clocked from the net that feeds the clock gate of its read
-# data register, by a buffer of its own beside its pins. The macro then runs
-# on the ungated clock, within a gate delay of the register that takes its
-# data, and its 50 fF of clock pins load no register's leaf.
+# Each macro's two clock gates are clocked from the net that feeds the clock
+# gate of its read data register, so the tree is balanced through them: the
+# macro runs within a gate delay of the register that takes its data, as the
+# read data register does, and its clock pins load no register's leaf.
 #
-# The two clock pins sit 0.14 um apart at the top of the pin edge, so the
-# buffer's net is about 2 um long and the pins are nearly all of its load. A
-# BUFx6f gave them 59.3 ps at TT and 86.6 ps at SS, against the 60 ps that
-# clock pins are held to at TT; a BUFx12f gives 37.7 and 51.4 ps (run R07).
+# Each gate drives one clock pin of 25 fF over a few um. It takes the drive
+# of an ICGx4 in the clock tree's Vt, where the macro clock buffers of
+# release 1.0 (a BUFx12f for both pins) gave 37.7 ps at TT (run R07).
+#
+# The gates stand in the first full row past the halo at the top of the
+# macro's pin edge. The rows within the halo of a macro row are cut to the
+# channels, and in release 1.0 the worst static drop lay at the macro clock
+# buffers in those short rows (run R08); a full row meets the grid's straps
+# and rails along its whole length.
 proc clock_pin_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -59,18 +64,81 @@ proc ungated_net_above {net} {
   return $leaf_input
 }
 
-set macro_pins {}
-foreach iterm $::macro_clock_pins {
-  dict lappend macro_pins [$iterm getInst] $iterm
+# The macro behind each gate, and its clock pin
+set macro_gates {}
+foreach gate $::macro_clock_gates {
+  set macro ""
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set macro [$load getInst]
+      set pin $load
+    }
+  }
+  if {$macro eq ""} {
+    utl::error FLW 955 "clock tree: gate [$gate getName] clocks no macro"
+  }
+  dict lappend macro_gates $macro [list $gate $pin]
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::core_y [[$block getCoreArea] yMin]
+set row_height $::row_height
+
+# A cell set down on a site of the whole row at y, clear of the cells fixed
+# there (taps, and the gates and drivers set down before it), and held
+# there (FIRM) so that legalizing moves the cells around it rather than it
+# into a short row.
+set ::fixed_in_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+  set box [$inst getBBox]
+  dict lappend ::fixed_in_row [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc place_in_row {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] != $y || $x < [$box xMin] || $x >= [$box xMax]} continue
+    set site [$row getSpacing]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    set taken [expr {[dict exists $::fixed_in_row $y] ? [dict get $::fixed_in_row $y] : {}}]
+    for {set tries 0} {$tries < 200} {incr tries} {
+      set clear 1
+      foreach span $taken {
+        lassign $span x0 x1
+        if {$x < $x1 && $x0 < $x + $width} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} break
+      set x [expr {$x + $site}]
+    }
+    if {!$clear || $x + $width > [$box xMax]} break
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend ::fixed_in_row $y [list $x [expr {$x + $width}]]
+    return
+  }
+  utl::error FLW 956 "no free site in a row at [expr {$y / 1000.0}] um for [$inst getName]"
+}
+
+# The first whole row above a macro's top halo
+proc row_above {macro} {
+  set y [expr {[[$macro getBBox] yMax] + [[$macro getHalo] yMax]}]
+  expr {$::core_y + (($y - $::core_y + $::row_height - 1) / $::row_height) * $::row_height}
+}
+
 set index 0
-dict for {macro pins} $macro_pins {
+dict for {macro gates} $macro_gates {
   set source ""
   foreach iterm [$macro getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] eq $macro} continue
       set register_clock [clock_pin_of [$load getInst]]
       if {$register_clock ne "" && [$register_clock getNet] ne "NULL"} {
         set source [ungated_net_above [$register_clock getNet]]
@@ -83,49 +151,55 @@ dict for {macro pins} $macro_pins {
     utl::error FLW 952 "no register on the clock tree takes the read data of [$macro getName]"
   }
 
-  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
-  set net    [odb::dbNet_create $block "macro_clock_$index"]
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-
-  # Beside the pins, just outside the halo
-  set pin_box [[lindex $pins 0] getBBox]
+  # Side by side in the first whole row above the macro, over its pin edge
   set box [$macro getBBox]
-  set x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + round(1.5 * $dbu) \
-                                          : [$box xMin] - round(1.5 * $dbu) - [$buffer_master getWidth]}]
-  $buffer setLocation $x [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
+  set y [row_above $macro]
+  set step 0
+  foreach entry $gates {
+    lassign $entry gate pin
+    $gate swapMaster $gate_master
+    # Out of the wrapper's region, which covers only the short rows
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] removeInst $gate
+    }
+    [$gate findITerm CLK] connect $source
+    set offset [expr {round(0.5 * $dbu) + $step * ([$gate_master getWidth] + round(0.216 * $dbu))}]
+    set x [expr {[$macro getOrient] eq "MY" ? [$box xMax] - $offset - [$gate_master getWidth] \
+                                            : [$box xMin] + $offset}]
+    place_in_row $gate $x $y
+    incr step
+  }
   incr index
 }
-utl::info FLW 951 "clock tree: $index macros hung on the register tree"
+utl::info FLW 951 "clock tree: the clock gates of $index macros hung on the register tree"
 
 # ------------------------------------------------------------------------------
 # Long leaf nets
 # ------------------------------------------------------------------------------
-# The tree was built without the macro buffers. Where several of them hang on
-# one leaf net that then spans more than 60 um, the net's own clock gates saw
-# up to 72 ps at TT (run R07, a leaf of the south-west merge buffers). Such a
-# group gets a driver of its own at its centre, so the leaf keeps its own
-# loads and the macros take one stage more.
+# The tree was built without the macro clock gates. A leaf net that takes
+# gates of macros far apart spans up to 150 um, and one driver at the centre
+# of its gates left 61 ps at TT on the gates' clock pins at the far end of a
+# net that joined both macro rows (the first layout of release 1.1). Where a
+# leaf net with gates spans more than 60 um, its gates are split by macro row
+# and into runs of at most 40 um along the row, and each run gets a BUFx16f
+# of its own, two rows above the gates at the run's centre. The leaf keeps
+# its own loads and the macros take one stage more.
 proc pin_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 set groups {}
-foreach inst [$block getInsts] {
-  if {[string match macro_clock_buffer_* [$inst getName]]} {
-    dict lappend groups [[$inst findITerm A] getNet] $inst
-  }
+foreach gate $::macro_clock_gates {
+  dict lappend groups [[$gate findITerm CLK] getNet] $gate
 }
 
 set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set long_limit [expr {60 * $dbu}]
+set run_limit  [expr {40 * $dbu}]
 set drivers 0
-dict for {net buffers} $groups {
+set driver_boxes {}
+dict for {net gates} $groups {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
@@ -135,25 +209,57 @@ dict for {net buffers} $groups {
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $buffers] < 2 || $span <= $long_limit} continue
+  if {$span <= $long_limit} continue
 
-  set driver [odb::dbInst_create $block $driver_master "macro_clock_driver_$drivers"]
-  set group_net [odb::dbNet_create $block "macro_clock_group_$drivers"]
-  [$driver findITerm A] connect $net
-  [$driver findITerm Y] connect $group_net
-  set x 0
-  set y 0
-  foreach buffer $buffers {
-    [$buffer findITerm A] connect $group_net
-    lassign [pin_centre [$buffer findITerm A]] bx by
-    set x [expr {$x + $bx}]
-    set y [expr {$y + $by}]
+  # Runs along each macro row, in order of x
+  set placed {}
+  foreach gate $gates {
+    set box [$gate getBBox]
+    lappend placed [list [$box yMin] [$box xMin] $gate]
   }
-  $driver setLocation [expr {$x / [llength $buffers]}] [expr {$y / [llength $buffers]}]
-  $driver setPlacementStatus PLACED
-  utl::info FLW 954 [format "clock tree: %d macro buffers on %s (%.1f um) get a driver" \
-                       [llength $buffers] [$net getName] [expr {double($span) / $dbu}]]
-  incr drivers
+  set runs {}
+  set run {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {
+    lassign $entry y x gate
+    if {[llength $run] && ($y != $run_y || $x - $run_x > $run_limit)} {
+      lappend runs $run
+      set run {}
+    }
+    if {![llength $run]} {
+      set run_y $y
+      set run_x $x
+    }
+    lappend run $gate
+  }
+  lappend runs $run
+
+  foreach run $runs {
+    set driver [odb::dbInst_create $block $driver_master "macro_clock_driver_$drivers"]
+    set run_net [odb::dbNet_create $block "macro_clock_group_$drivers"]
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $run_net
+    set x 0
+    foreach gate $run {
+      [$gate findITerm CLK] connect $run_net
+      lassign [pin_centre [$gate findITerm CLK]] gx gy
+      set x [expr {$x + $gx}]
+    }
+    set x [expr {$x / [llength $run] - [$driver_master getWidth] / 2}]
+    set y [expr {[[[lindex $run 0] getBBox] yMin] + 2 * $row_height}]
+    # Clear of any driver already set down in that row
+    foreach other $driver_boxes {
+      lassign $other ox oy ow
+      if {$oy == $y && $x < $ox + $ow && $ox < $x + [$driver_master getWidth]} {
+        set x [expr {$ox + $ow}]
+      }
+    }
+    place_in_row $driver $x $y
+    set box [$driver getBBox]
+    lappend driver_boxes [list [$box xMin] $y [$driver_master getWidth]]
+    incr drivers
+  }
+  utl::info FLW 954 [format "clock tree: %d macro clock gates on %s (%.1f um) get %d drivers" \
+                       [llength $gates] [$net getName] [expr {double($span) / $dbu}] [llength $runs]]
 }
 
 source flow/scan_reorder.tcl

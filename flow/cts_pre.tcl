@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts_pre.tcl : clock trunk, macro clock pins held off the tree
+# cts_pre.tcl : clock trunk, macro clock gates held off the tree
 # ==============================================================================
 
 source flow/read_constraints.tcl
@@ -8,23 +8,26 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Macro clock pins
+# Macro clock gates
 # ------------------------------------------------------------------------------
-# The tree builder would give the register files a tree of their own, clocked
-# well before their registers. Their clock pins are taken off the clock net
+# Each register-file port is clocked through a clock gate of its own
+# (u_rclk_gate and u_wclk_gate of each cab_sram). The tree builder would give
+# those gates and the macros behind them a tree of their own, clocked well
+# before their registers. The gates' clock pins are taken off the clock net
 # here and hung on the register tree in cts_post.tcl.
 set clock_net [[$block findBTerm clk] getNet]
-set ::macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clock_net} {
-      lappend ::macro_clock_pins $iterm
-      $iterm disconnect
-    }
+set ::macro_clock_gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match {*u_[rw]clk_gate.u_icg} [$inst getName]]} {
+    lappend ::macro_clock_gates $inst
+    $iterm disconnect
   }
 }
-utl::info FLW 950 "clock tree: [llength $::macro_clock_pins] macro clock pins held off"
+if {[llength $::macro_clock_gates] != 58} {
+  utl::error FLW 950 "clock tree: [llength $::macro_clock_gates] macro clock gates found, 58 expected"
+}
+utl::info FLW 950 "clock tree: [llength $::macro_clock_gates] macro clock gates held off"
 
 # ------------------------------------------------------------------------------
 # Trunk
