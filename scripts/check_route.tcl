@@ -142,12 +142,83 @@ foreach corner $corners {
 }
 
 # ------------------------------------------------------------------------------
+# Macro clock gates and macro inputs
+# ------------------------------------------------------------------------------
+# Each register-file port's clock gate is judged on its own: the setup and
+# hold of its enable against its clock, at every corner. The hold at the
+# macros' data, address and strobe pins is reported at every corner.
+proc endpoint_slack {pins side corner} {
+  with_output_to_variable text {
+    report_checks -to $pins -path_delay $side -corner $corner -format end -digits 2
+  }
+  if {[regexp -line {^\S+\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $text -> slack]} {
+    return $slack
+  }
+  if {[regexp -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $text -> name slack]} {
+    return $slack
+  }
+  return ""
+}
+
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_*clk_gate.u_icg]
+set gate_count 0
+foreach gate $gates {
+  set name [get_full_name $gate]
+  if {![string match {*u_[rw]clk_gate.u_icg} $name]} continue
+  incr gate_count
+  set enable [get_pins $name/ENA]
+  set line {}
+  set pass 1
+  foreach corner $corners {
+    foreach {kind side} {setup max hold min} {
+      set slack [endpoint_slack $enable $side $corner]
+      if {$slack eq ""} {
+        set pass 0
+        lappend line "$kind/$corner not read"
+      } else {
+        if {$slack < 0} { set pass 0 }
+        lappend line [format "%s/%s %+.1f" $kind $corner $slack]
+      }
+    }
+  }
+  regsub {\.u_icg$} $name {} short
+  verdict gating $short $pass "[join $line {, }] ps"
+}
+verdict gating count [expr {$gate_count == 58}] "$gate_count register-file clock gates found, 58 expected"
+
+set macros [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *]
+set macro_inputs {}
+set macro_clocks {}
+foreach pin [get_pins -of_objects $macros] {
+  if {[get_property $pin direction] ne "input"} continue
+  if {[string match *clk [get_property $pin name]]} {
+    lappend macro_clocks $pin
+  } else {
+    lappend macro_inputs $pin
+  }
+}
+if {[llength $macros] != 29} {
+  verdict macro_hold count 0 "[llength $macros] register files found, 29 expected"
+}
+foreach corner $corners {
+  set slack [endpoint_slack $macro_inputs min $corner]
+  verdict macro_hold $mode/$corner [expr {$slack ne "" && $slack >= 0}] \
+    [expr {$slack eq "" ? "not read" : [format "worst %.1f ps over %d macro input pins" $slack [llength $macro_inputs]]}]
+}
+
+# ------------------------------------------------------------------------------
 # Clock-pin slew
 # ------------------------------------------------------------------------------
 # The SDC sets no limit on clock-path slew, so the worst slew at a register's
 # clock pin in each mode and corner is reported, not judged; the sign-off
 # command's clocks check bounds it at the typical corner.
+# The registers' clock pins, and the macros' and clock gates' clock pins.
 set clock_pins [all_registers -clock_pins]
+foreach pin [concat $macro_clocks [get_pins -of_objects $gates -filter "name == CLK"]] {
+  if {[lsearch -exact $clock_pins $pin] < 0} {
+    lappend clock_pins $pin
+  }
+}
 foreach corner $corners {
   set worst 0.0
   set worst_pin ""
