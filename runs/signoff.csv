@@ -12,8 +12,8 @@ ishigaki_cab,exceptions,23
 ishigaki_cab,hold_slack_ns,0.005281
 ishigaki_cab,max_delays_ns,0.833
 ishigaki_cab,period_ns,0.833
-ishigaki_cab,power_mw,271.893
+ishigaki_cab,power_mw,127.387
 ishigaki_cab,setup_slack_ns,0.010133
-ishigaki_cab,synth_cells,74326
+ishigaki_cab,synth_cells,74414
 ishigaki_cab,timed_endpoints,137310
-ishigaki_cab,wire_length_um,767024
+ishigaki_cab,wire_length_um,765682

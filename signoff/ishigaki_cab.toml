@@ -98,6 +98,18 @@ model = ["model/fakeregfile_128x64.sv"]
 from_ns = "power_from_ns"
 to_ns   = "power_to_ns"
 
+# Release 1.1 gates each register-file port's clock by its strobe. Its
+# targets, on the power window of release 1.0: at most 170 mW (271.9 mW in
+# run R08) and a static drop of at most 1.20% on each rail (1.40% and 1.49%
+# in run R08), inside the block's 1.5% share of the 3% per rail.
+[[goal]]
+figure = "power_mw"
+max    = 170
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.20
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
