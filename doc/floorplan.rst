@@ -173,9 +173,14 @@ power workload, of which the macros take 235 mW, and the static drop is
 no longer at the macros but at their clock buffers (``macro_clock_buffer_8``
 on VDD and ``macro_clock_buffer_9`` on VSS). Each is a BUFx12f that
 switches its 50 fF every cycle, and it stands in the short row beside a
-macro's pin edge. The margin is therefore small. Moving the buffers into
-the full rows of the channel is the next step if the drop must fall, and
-was not tried.
+macro's pin edge. The margin is therefore small.
+
+Release 1.1 gates each register-file port's clock by its strobe, and the
+macros' clock gates stand in the full rows above the macros (section 6).
+On the same grid the block then takes 127.4 mW, of which the register
+files take 90.9 mW, and the static drop is 0.42% on VDD and 0.83% on VSS
+(run R10). The worst points are clock-tree buffers in the short rows just
+under and over the south macro row.
 
 5. Placement
 ============
@@ -205,32 +210,33 @@ buffers, with its skew held to 30 ps. A tree built on the tap net and the
 gate outputs alone left the gated branches about 190 ps late, so the builder
 is given the whole clock and keeps the trunk.
 
-The macro clock pins are taken off the net before the tree is built. Each
-macro then gets a buffer of its own beside its pins, fed from the net that
-clocks its read data register's clock gate, so that the macro runs on the
-ungated clock within a gate delay of that register.
+Each register file's two clock pins (rclk and wclk, 25 fF each) are driven
+by a clock gate of their own, enabled by the port's strobe (the Design
+Plan, section 8.1). The 58 gates are taken off the net before the tree is
+built. Each then becomes an ICGx4 in LVT and is fed from the net that
+clocks its macro's read data register's gate, so that the macro runs
+within a gate delay of that register, as it did with the macro clock
+buffers of release 1.0.
 
-The two clock pins of a register file (rclk and wclk, 25 fF each) lie
-0.14 um apart at the top of its pin edge, and the buffer stands 1.5 um
-outside the macro at their height, so its net is about 2 um long and the
-pins are nearly all of its load. The buffer is therefore sized for 50 fF.
-The table below gives the worst macro clock pin for each size tried on the
-routed layout of run R07, against the 60 ps to which the sign-off command
-holds clock pins at TT.
+The gates of a macro stand side by side in the first full row above its
+top halo, over the corner of its pin edge, and are held there while the
+cells around them are legalized. Their nets to the clock pins, which sit
+0.14 um apart at the top of the pin edge, are about 3 um long. Release
+1.0 put one BUFx12f for both pins in the short row beside the pin edge,
+where the static drop was worst (section 4); the gates are taken out of
+the wrapper's region, which covers only those short rows, and a full row
+meets the grid's straps and rails along its whole length.
 
-==========  ==========  ==========
-Buffer      TT          SS
-==========  ==========  ==========
-BUFx6f      59.3 ps     86.6 ps
-BUFx8       49.5 ps     70.3 ps
-BUFx10      42.5 ps     59.1 ps
-BUFx12f     37.7 ps     51.4 ps
-BUFx16f     33.3 ps     43.8 ps
-==========  ==========  ==========
-
-BUFx12f is used. With it the worst clock pin of the whole tree is a read
-data register of a ROB bank, at 48.5 ps at TT and 56.9 ps at SS, which the
-route check reports in every mode and corner (run R07).
+A leaf net that feeds gates of macros far apart spans up to 150 um. On
+the first layout of release 1.1 (run R09) one BUFx16f at the centre of
+each such net's gates left 61.1 ps at TT at the far gates' clock pins, on
+a net that joined both macro rows. Where a leaf net with gates spans more
+than 60 um, its gates are now split by macro row and into runs of at most
+40 um along the row, and each run gets a BUFx16f of its own in the full
+row two rows above them: 15 drivers for 58 gates. The worst clock pin of
+the whole tree is then a register file's rclk at 44.3 ps at TT and
+65.9 ps at SS, which the route check reports in every mode and corner
+with the setup and hold of every gate's enable (run R10).
 
 Once the tree stands, each scan chain keeps its flops, its first and its
 last, but takes them leaf by leaf of the tree, in the order in which the

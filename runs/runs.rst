@@ -8,7 +8,9 @@ record says otherwise; "so" marks a figure of the sign-off command's own
 extraction, the others are the flow's, and hold is the worst over the
 modes. Area is the standard-cell area without the macros, of the
 synthesized netlist at synthesis and of the final layout in a sign-off
-run. A dash means the stage did not produce the figure or it was not
+run. Run R09 was built from the working tree on commit ecdf33c with an
+earlier clock tree step, which its record describes. A dash means the
+stage did not produce the figure or it was not
 recorded.
 
 ===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================
@@ -22,4 +24,6 @@ R05  b1cdb1a  112        sign-off   +9.2 so   0         +4.4 FF so  20        0 
 R06  21c3cd5  112        sign-off   +2.7 so   0         +1.0 FF so  30        0    119,765 placed  19,399 so      ``r06_signoff_e112.rst``
 R07  26299e2  48         sign-off   +8.8 so   0         +1.6 FF so  4         0    82,094 placed   13,746 so      ``r07_signoff_e48.rst``
 R08  e0524b0  48         release    +10.1 so  0         +5.3 FF so  1         0    81,918 placed   13,791 so      ``r08_release_e48.rst``
+R09  ecdf33c  48         route      +3.9      0         +3.3 FF     5         0    82,141 placed   13,847         ``r09_gated_first.rst``
+R10  18401d9  48         route      +9.8      0         +4.9 FF     3         0    82,141 placed   13,898         ``r10_gated_full_rows.rst``
 ===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================
