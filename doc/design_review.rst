@@ -212,7 +212,7 @@ Changes made after the reviews are listed with the case that they create.
        reaches a port whose clock is gated off. The gates stand in the full
        row above each macro. The RTL change is made after the freeze on this
        report, on the same outline.
-     - every bench run, with assertions; runs R09 and R10
+     - every bench run, with assertions; runs R09 to R11
 
 4. Protocol Model Findings
 ==========================

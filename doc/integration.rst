@@ -14,8 +14,13 @@ registers are specified in the Ishigaki-CAB Interface Specification, and the
 BIST in the Ishigaki-CAB Memory BIST Programming Note.
 
 The figures below that depend on the layout come from run R08, the release
-run of the 48-entry netlist, and each names its run. Figures that rest on
-the register file's typical-only view are estimates and are marked so.
+run of release 1.0, where release 1.1 leaves them as they were: the
+outline, the pins, the supply grid and the scan chains are the same in its
+run R11, whose final DEF the pin order check compares with the Pin Order
+document. The static drop, the power and the clock arrival are given for
+run R11, the release run of release 1.1, and each figure names its run.
+Figures that rest on the register file's typical-only view are estimates
+and are marked so.
 
 2. Placement
 ============
@@ -107,8 +112,8 @@ between the tile's M8 crossings counts in the tile's share.
 =======  ====================  ======  =======
 Rail     Block drop            Limit   Run
 =======  ====================  ======  =======
-VDD      1.40% (9.80 mV)       1.5%    R08
-VSS      1.49% (10.43 mV)      1.5%    R08
+VDD      0.42% (2.96 mV)       1.5%    R11
+VSS      0.83% (5.81 mV)       1.5%    R11
 =======  ====================  ======  =======
 
 These drops are estimates, since they rest on the macros' power (section
@@ -117,7 +122,7 @@ These drops are estimates, since they rest on the macros' power (section
 3.3 Power on the workload
 -------------------------
 
-The sign-off command's power analysis of run R08 used the activity of the
+The sign-off command's power analysis of run R11 used the activity of the
 ``workload`` run of the testbench (reads and full-line writes on eight IDs)
 in its power window, from 4,582 to 6,248 ns, in the mode ``func`` at the
 typical corner. The register files' power comes only from their typical-only
@@ -127,14 +132,14 @@ estimate. The activity has no glitches.
 =======================  ==========  =====
 Component                Power (mW)  Run
 =======================  ==========  =====
-Total                    271.9       R08
-Macros (29)              235.0       R08
-Clock network            10.1        R08
-Leakage                  3.8         R08
+Total                    127.4       R11
+Macros (29)              90.9        R11
+Clock network            9.3         R11
+Leakage                  3.8         R11
 =======================  ==========  =====
 
-At 0.70 V the total draws about 388 mA on each rail of one copy, so the two
-copies draw about 777 mA.
+At 0.70 V the total draws about 182 mA on each rail of one copy, so the two
+copies draw about 364 mA (release 1.0: 388 mA and 777 mA, run R08).
 
 4. Clocks and Resets
 ====================
@@ -158,13 +163,18 @@ where the tree builder balances every register below it. The tile sees the
 insertion delay below from the ``clk`` pin to the block's registers, which
 the Liberty views carry in their arcs.
 
-======  ====================  ==============  =====
-Corner  Mean arrival (ps)     Range (ps)      Run
-======  ====================  ==============  =====
-SS      328                   314 to 354      R08
-TT      243                   232 to 260      R08
-FF      195                   183 to 209      R08
-======  ====================  ==============  =====
+======  ====================  =====
+Corner  Mean arrival (ps)     Run
+======  ====================  =====
+SS      322                   R11
+TT      239                   R11
+FF      191                   R11
+======  ====================  =====
+
+The sign-off command gives the tree a skew of 40.7 ps in run R11. In run
+R08 the arrivals ranged from 314 to 354 ps at SS, 232 to 260 ps at TT and
+183 to 209 ps at FF about means of 328, 243 and 195 ps; the range of run
+R11 was not read out.
 
 4.2 Resets
 ----------
@@ -209,7 +219,8 @@ Ports                                  Clock   func and bist       shift
 Every input, the clocks included, is driven by a ``BUFx2_ASAP7_75t_R``, and
 every output drives 4 fF, about three buffer inputs and 10 um of wire.
 ``rst_n`` and ``presetn`` reach every synchronizer and port gate within one
-core cycle (833 ps), with 396 ps of recovery slack at SS in run R08.
+core cycle (833 ps), with 396 ps of recovery slack at SS in run R08
+(release 1.0).
 ``test_mode``, ``test_scan_en`` and ``test_mbist_en`` are static within a
 mode and are not timed.
 
@@ -221,8 +232,10 @@ timing therefore adds its own driver and load.
 ==============
 
 The block meets hold with a minimum input and output delay of 0 at its mean
-clock arrival. The table gives the worst hold slack of run R08 in the
-sign-off command's timing, by kind of path.
+clock arrival. The table gives the worst hold slack of run R08 (release
+1.0) in the sign-off command's timing, by kind of path. In run R11
+(release 1.1) the worst hold at FF is +6.0 ps in func and bist and +4.3 ps
+in shift; it was not split by kind of path.
 
 ==============================  ==========  ==========  ==========
 Path (R08)                      SS          TT          FF
@@ -234,7 +247,7 @@ register to output port         +91.8 ps    +64.2 ps    +43.9 ps
 ==============================  ==========  ==========  ==========
 
 A flat or hierarchical timing of the tile should therefore expect about
-5 ps of hold margin at the block's inputs at FF. An input that changes
+4 ps of hold margin at the block's inputs at FF. An input that changes
 earlier than the block's mean clock arrival fails hold inside the block, so
 hold at the block's inputs must be met by delay on the tile's side. Paths
 through a register file are estimates, since its view is typical only and

@@ -26,4 +26,5 @@ R07  26299e2  48         sign-off   +8.8 so   0         +1.6 FF so  4         0 
 R08  e0524b0  48         release    +10.1 so  0         +5.3 FF so  1         0    81,918 placed   13,791 so      ``r08_release_e48.rst``
 R09  ecdf33c  48         route      +3.9      0         +3.3 FF     5         0    82,141 placed   13,847         ``r09_gated_first.rst``
 R10  18401d9  48         route      +9.8      0         +4.9 FF     3         0    82,141 placed   13,898         ``r10_gated_full_rows.rst``
+R11  53d2d71  48         release    +10.0 so  0         +4.3 FF so  3         0    82,141 placed   13,898 so      ``r11_release_gated.rst``
 ===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================
