@@ -205,6 +205,7 @@ help:
 	@echo "signoff                               layout, views, the sign-off command and every own check"
 	@echo "ci                                    the checks of CI"
 	@echo "xcheck                                no unknown control output after reset (RTL)"
+	@echo "clock_gate_check                      register-file port clock assertions on held gates"
 	@echo "scan_sim                              shift through every scan chain of the final netlist"
 	@echo "equiv                                 final netlist proved equal to the RTL, scan held off"
 
@@ -252,6 +253,16 @@ xcheck:
 	timeout 300 $(SIMULATE) $(XCHECK_FILES) > $(CHECKS)/xcheck.log 2>&1 || { tail -30 $(CHECKS)/xcheck.log; exit 1; }
 	@grep '^XCHECK' $(CHECKS)/xcheck.log
 	@grep -q '^XCHECK PASS$$' $(CHECKS)/xcheck.log
+
+# Each register-file port clock assertion fires alone when one gate's enable
+# is held low or high in a short testbench run. CLOCK_GATE_RTL names another
+# RTL folder to check in place of rtl/.
+CLOCK_GATE_RTL ?= rtl
+
+.PHONY: clock_gate_check
+clock_gate_check:
+	CAB_SIMULATE="$(SIMULATE)" CAB_RTL=$(CLOCK_GATE_RTL) CAB_WORK=build/clock_gate \
+	  timeout 290 tests/clock_gate/run.sh
 
 scan_sim:
 	CAB_LAYOUT="$(LAYOUT)" CAB_SIMULATE_GATES="$(SIMULATE_GATES)" \

@@ -213,6 +213,25 @@ Changes made after the reviews are listed with the case that they create.
        row above each macro. The RTL change is made after the freeze on this
        report, on the same outline.
      - every bench run, with assertions; runs R09 to R11
+   * - 38
+     - The two assertions of row 37 check at each edge that a port's strobe
+       implies its gate's enable. The enable is the strobe itself, so they
+       hold by construction and cannot fail. A gate whose enable pin is
+       held low or high, or a port clock that rises without a strobe, goes
+       unseen by them.
+     - medium
+     - Each register file counts the rising edges of its two port clocks in
+       simulation and compares the count of each cycle with the strobe
+       taken as the edge arrived. A strobe must meet exactly one edge
+       (``read_strobe_meets_edge``, ``write_strobe_meets_edge``), and no
+       edge may come without a strobe (``read_edge_only_on_strobe``,
+       ``write_edge_only_on_strobe``). A cycle whose edge comes in reset is
+       not judged. Synthesis does not read the checks, so the netlist is
+       unchanged.
+     - ``make clock_gate_check`` (the gate enable of one register file held
+       low and high on each port in a ``workload`` run, each assertion
+       firing alone, and none without a fault); every bench run, with the
+       assertions
 
 4. Protocol Model Findings
 ==========================

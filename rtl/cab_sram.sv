@@ -194,15 +194,69 @@ module cab_sram
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  // No read or write strobe reaches a port whose clock is gated off at that
-  // edge: whenever a port's strobe pin is high as the edge arrives, so is its
-  // gate's enable, which the gate's latch holds through the edge.
-  read_port_clocked : assert property (
-    @(posedge clk) disable iff (!rst_n) !macro_read || read_clock_enable
+`ifndef SYNTHESIS
+  // Each port clock must rise at exactly the edges of clk at which its strobe
+  // is high. The gate's output rises in the same time step as clk, so its
+  // edges are counted on their own, and the count and the strobes are taken
+  // again at the falling edge of clk and judged at the next rising edge. A
+  // cycle whose edge came in reset is not judged, because the strobes are
+  // unknown in four-state simulation until the reset has acted.
+  logic [3:0] read_edges  = '0;
+  logic [3:0] write_edges = '0;
+
+  always @(posedge read_port_clk) begin
+    read_edges <= read_edges + 4'd1;
+  end
+
+  always @(posedge write_port_clk) begin
+    write_edges <= write_edges + 4'd1;
+  end
+
+  // Strobes at the edge
+  logic read_strobe;
+  logic write_strobe;
+  logic edge_out_of_reset;
+
+  always @(posedge clk) begin
+    read_strobe       <= macro_read;
+    write_strobe      <= macro_write;
+    edge_out_of_reset <= rst_n;
+  end
+
+  // Edges and strobes of the cycle
+  logic [3:0] read_edges_seen;
+  logic [3:0] write_edges_seen;
+  logic [3:0] read_cycle_edges;
+  logic [3:0] write_cycle_edges;
+  logic       read_cycle_strobe;
+  logic       write_cycle_strobe;
+  logic       cycle_out_of_reset = 1'b0;
+
+  always @(negedge clk) begin
+    read_cycle_edges   <= read_edges - read_edges_seen;
+    write_cycle_edges  <= write_edges - write_edges_seen;
+    read_edges_seen    <= read_edges;
+    write_edges_seen   <= write_edges;
+    read_cycle_strobe  <= read_strobe;
+    write_cycle_strobe <= write_strobe;
+    cycle_out_of_reset <= edge_out_of_reset;
+  end
+
+  read_strobe_meets_edge : assert property (
+    @(posedge clk) disable iff (!rst_n) !cycle_out_of_reset || !read_cycle_strobe || read_cycle_edges == 4'd1
   );
 
-  write_port_clocked : assert property (
-    @(posedge clk) disable iff (!rst_n) !macro_write || write_clock_enable
+  read_edge_only_on_strobe : assert property (
+    @(posedge clk) disable iff (!rst_n) !cycle_out_of_reset || read_cycle_strobe || read_cycle_edges == 4'd0
   );
+
+  write_strobe_meets_edge : assert property (
+    @(posedge clk) disable iff (!rst_n) !cycle_out_of_reset || !write_cycle_strobe || write_cycle_edges == 4'd1
+  );
+
+  write_edge_only_on_strobe : assert property (
+    @(posedge clk) disable iff (!rst_n) !cycle_out_of_reset || write_cycle_strobe || write_cycle_edges == 4'd0
+  );
+`endif
 
 endmodule

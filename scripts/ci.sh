@@ -29,6 +29,7 @@ step() {
 # Function checks on the RTL
 step function signoff run "$config" --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step xcheck make xcheck
+step clock_gate make clock_gate_check
 
 # Layout at full size, through detailed routing and the GDS
 step layout make gds

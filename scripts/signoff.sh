@@ -42,6 +42,7 @@ step route make check_route
 step pins make check_pins
 step scan make scan_sim
 step xcheck make xcheck
+step clock_gate make clock_gate_check
 step equiv make equiv
 
 echo
