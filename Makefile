@@ -46,7 +46,7 @@ INPUTS_floorplan := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(FLOW_SETUP) 
                     flow/outline.tcl flow/geometry.tcl flow/pins.tcl flow/scan_swap.tcl \
                     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 INPUTS_place     := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONSTRAINTS) $(FLOW_SETUP) \
-                    flow/scan_stitch.tcl flow/read_constraints.tcl flow/write_def.tcl
+                    flow/scan_stitch.tcl flow/read_constraints.tcl flow/spares.tcl flow/write_def.tcl
 INPUTS_cts       := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS) $(FLOW_SETUP) \
                     flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
 INPUTS_route     := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETUP)
@@ -133,9 +133,17 @@ picture: $(STAMPS)/gds.done
 	  openroad -no_init -gui -exit scripts/picture.tcl
 	@echo "picture: $(REPORTS)/layout.png"
 
-targets: $(STAMPS)/place.done
+# The spare cells are counted in the final layout, or in SPARE_DB.
+SPARE_CLUSTERS := 50
+SPARE_REACH    := 25
+SPARE_DB       ?= $(RESULTS)/6_final.odb
+
+targets: $(STAMPS)/place.done $(STAMPS)/gds.done
 	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
-	. $(OBJECTS)/vars.sh && CAB_DB=$(RESULTS)/3_place.odb $(LAYOUT) scripts/check_floorplan.tcl
+	. $(OBJECTS)/vars.sh && status=0 && \
+	  { CAB_DB=$(RESULTS)/3_place.odb $(LAYOUT) scripts/check_floorplan.tcl || status=1; } && \
+	  { CAB_DB=$(SPARE_DB) CAB_SPARE_CLUSTERS=$(SPARE_CLUSTERS) CAB_SPARE_REACH=$(SPARE_REACH) \
+	      $(LAYOUT) scripts/check_spares.tcl || status=1; } && exit $$status
 
 # Router rules, wiring and slack at both corners of the routed design in
 # every mode; what signoff/pending lists is reported and passes.
@@ -196,7 +204,7 @@ check_pins: $(RESULTS)/6_final.def
 help:
 	@echo "synth floorplan place cts route gds   layout flow, each stage from the last"
 	@echo "picture                               PNG of the latest layout"
-	@echo "targets                               floorplan targets of the placed design"
+	@echo "targets                               floorplan targets of the placed design, spares of the final one"
 	@echo "eco                                   ECO stage on the routed database"
 	@echo "check_route                           router rules, wiring and slack of the routed design"
 	@echo "views                                 hand-off views of the final layout in build/views"

@@ -255,3 +255,77 @@ into that reserve (one in run R07) and none beyond its tracks, and the global ro
 fullest area stays under what detailed routing can fill. Before the M5
 strips at the pin edges, detailed routing left 75 violations at macro pins;
 with them it ends with none.
+
+8. Spare Cells
+==============
+
+The block carries spare cells in its base layers, so that a logic fix after
+the base layers are fixed can be made in metal alone. They stand in 50
+clusters of 15 cells, each with the kinds below in the kit's regular Vt,
+so that they leave the SLVT share and the leakage almost as they were.
+
+The table below gives a cluster's contents.
+
+=========  =======================  =====  ===========================================
+Kind       Cell                     Count  Use in an ECO
+=========  =======================  =====  ===========================================
+sdff       SDFHx1_ASAP7_75t_R       2      a register of the design's own type
+rdff       DFFASRHQNx1_ASAP7_75t_R  1      a register with asynchronous reset or set,
+                                           as the reset synchronizers have
+nand2      NAND2x1_ASAP7_75t_R      2      any function, two levels deep
+nor2       NOR2x1_ASAP7_75t_R       2      any function, two levels deep
+aoi22      AOI22x1_ASAP7_75t_R      1      a two-input select or an and-or term
+oai22      OAI22x1_ASAP7_75t_R      1      an or-and term
+xor2       XOR2x1_ASAP7_75t_R       1      a compare or parity bit (the kit has no MUX2)
+inv        INVx2_ASAP7_75t_R        2      polarity
+buf        BUFx4f_ASAP7_75t_R       1      a long wire or a hold delay
+tielo      TIELOx1_ASAP7_75t_R      1      ties the cluster's inputs low
+tiehi      TIEHIx1_ASAP7_75t_R      1      ties the set pin of the rdff high
+=========  =======================  =====  ===========================================
+
+Every input of a spare is tied through its cluster's tie cells, and every
+output is left open, so a spare draws no switching power and an ECO only
+disconnects the tie. The clock pins of the spare flip-flops are tied low,
+off the clock tree, because a flop on the tree would load a leaf, take
+clock power every cycle and change the skew that the tree was balanced to.
+The rdff's reset pin is tied low and its set pin high, so it is held in
+reset. An ECO that takes a spare flip-flop must hang its clock pin on the
+leaf of the registers that it talks to, and then check that leaf's slew
+and skew and the new flop's hold at FF, since it adds a sink that the tree
+was not balanced for. The spare flip-flops are on no scan chain, and the
+12 chains keep their flops and lengths. A spare flop taken by an ECO stays
+off the chains, so it adds a register that scan does not test.
+
+The clusters stand on a grid over the standard-cell area. Columns at the
+centres of the nine pin-edge channels of the ROB row (14.5 um to 246.5 um,
+29 um apart) are repeated in the north band (y = 121 um), above and below
+the band between the macro rows (y = 79 and 52 um) and in the south band
+(y = 10 um). A middle row at y = 66 um falls halfway between the columns,
+over the front end, and its first cluster, at x = 10.5 um, lies over the
+register block, the APB interface and the BIST control along the west
+edge. Five clusters 21 um apart at y = 31 um cover the tracker in the gap
+of the south macro row. Every cell stays clear of the macro halos by one
+row more, of the clock-gate and clock-driver rows over each macro row
+(section 6) and of 6 um round every signal pin.
+
+The reach of a spare is the distance from a standard-cell site to the
+nearest spare of a kind, centre to centre. The farthest sites lie at
+mid-height in the channels of the macro rows, about 21 um from the clusters
+above and below a channel and up to 4 um across it. With the cells of a
+cluster spread over about 2 um round its site, the reach of every kind
+stays under 23 um against a bar of 25 um.
+
+The clusters are set down after detailed placement and before the clock
+tree (``flow/spares.tcl``), so that the tree, the hold buffers and repair
+take their places round them. Each cell goes on the free site nearest its
+cluster's site, found from the rows and the cells already placed, and is
+held FIRM. Every spare is named ``spare_cNN_KIND_I`` and its tie nets
+``spare_cNN_lo`` and ``spare_cNN_hi``. The gates, the ties and the tie nets
+are dont_touch from the start, and the flip-flops once the tree is built,
+because the tree builder stops on a dont_touch flop. Repair, the ECO stage
+and filler then neither move, resize nor remove them.
+
+The floorplan targets (``make targets``) count the spares of the final
+layout by kind and by cluster against this plan, check their ties, status,
+Vt and keep-out, and measure the reach of every kind. The figures of the
+release are in its run record.

@@ -89,6 +89,7 @@ export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.8
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export PRE_RESIZE_TCL         = flow/read_constraints.tcl
 export PRE_DETAIL_PLACE_TCL   = flow/read_constraints.tcl
+export POST_DETAIL_PLACE_TCL  = flow/spares.tcl
 export CAB_SCAN_CHAINS        = 12
 
 # ------------------------------------------------------------------------------

@@ -262,6 +262,17 @@ dict for {net gates} $groups {
                        [llength $gates] [$net getName] [expr {double($span) / $dbu}] [llength $runs]]
 }
 
+# ------------------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------------------
+# The tree builder stops on a dont_touch flop, so the spare flops join the
+# rest of their clusters (spares.tcl) only now that the tree is built.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 source flow/scan_reorder.tcl
 
 # ------------------------------------------------------------------------------

@@ -260,6 +260,7 @@ verdict upper_layers [expr {$above == 0}] "$above shapes on M8 or M9"
 # ------------------------------------------------------------------------------
 # A chain is followed from its scan-in port through SI pins, lockup latches
 # and buffers to its scan-out port. Lengths lie within 5% of the longest.
+# Spare flops (spare_*) are on no chain.
 proc chain_successor {net} {
   set found {}
   set pending [list $net]
@@ -306,6 +307,9 @@ for {set chain 0} {$chain < $::env(CAB_SCAN_CHAINS)} {incr chain} {
       break
     }
     if {$kind eq "flop"} {
+      if {[string match spare_* [$object getName]]} {
+        lappend broken "chain $chain reaches the spare [$object getName]"
+      }
       incr length
       set net [[$object findITerm QN] getNet]
     } else {
@@ -320,7 +324,7 @@ for {set chain 0} {$chain < $::env(CAB_SCAN_CHAINS)} {incr chain} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

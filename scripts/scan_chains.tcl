@@ -21,6 +21,7 @@ set text [read $channel]
 close $channel
 
 set flop_count 0
+set spare_count 0
 foreach statement [split [string map [list ";\n" \x01] $text] \x01] {
   if {![regexp {^\s*(\S+)\s+(\\\S+ |\S+)\s*\((.*)\)\s*$} $statement -> cell name connections]} {
     continue
@@ -29,7 +30,11 @@ foreach statement [split [string map [list ";\n" \x01] $text] \x01] {
     set kind flop
     set input SI
     set output QN
-    incr flop_count
+    if {[string match spare_* $name]} {
+      incr spare_count
+    } else {
+      incr flop_count
+    }
   } elseif {[regexp {^DLL} $cell]} {
     set kind latch
     set input D
@@ -131,6 +136,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
       }
       flop {
+        if {[string match spare_* $name]} {
+          fail "chain $chain: reaches the spare $name"
+        }
         if {[dict exists $on_chain $name]} {
           fail "chain $chain: reaches $name a second time"
           set status broken
@@ -156,6 +164,7 @@ set unchained [expr {$flop_count - [dict size $on_chain]}]
 if {$unchained != 0} {
   fail "$unchained of $flop_count scan flops are on no chain"
 }
+puts "scan_chains: $spare_count spare flops outside the count"
 
 # ------------------------------------------------------------------------------
 # Stitch record
