@@ -155,6 +155,30 @@ check_route: $(STAMPS)/eco.done
 	  CAB_DB=$(RESULTS)/5_route.odb CAB_MODE=$$mode CAB_ROUTING_CHECKS=$$([ $$mode = func ] && echo 1 || echo 0) \
 	    $(LAYOUT) scripts/check_route.tcl || status=1; done; exit $$status
 
+# Hold by kind of path, reset recovery and clock arrival on clk of a finished
+# sign-off run, from the netlist, libraries, SPEF and effective SDC that the
+# sign-off command timed in that run folder, one session for each corner and
+# mode. The place-and-route tool's timer lets the inputs of a gate that carry
+# one signal switch together on early paths, and times output hold against
+# the reference pin's late arrival, so its hold figures can be lower than the
+# sign-off command's (by up to 37 ps in run R11). The figures are therefore
+# taken with OpenROAD's timer, the one that the sign-off command runs, which
+# gives its figures to 0.1 ps in about 90 s a session.
+INTEG_RUN     ?= build/signoff/ishigaki_cab
+INTEG_MODES   ?= func shift
+INTEG_CORNERS ?= SS TT FF
+INTEG_LOGS    ?= $(CHECKS)/integration_timing
+INTEG_TIMER   ?= openroad -no_init -threads 4 -exit
+
+.PHONY: integration_timing
+integration_timing:
+	@mkdir -p $(INTEG_LOGS)
+	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
+	. $(OBJECTS)/vars.sh && status=0 && for corner in $(INTEG_CORNERS); do for mode in $(INTEG_MODES); do \
+	  log=$(INTEG_LOGS)/$${mode}_$$corner.log; \
+	  CAB_RUN=$(INTEG_RUN) CAB_MODE=$$mode CAB_CORNER=$$corner $(INTEG_TIMER) scripts/integration_timing.tcl > $$log 2>&1; \
+	  grep '^INTEG' $$log; grep -qx 'INTEG DONE' $$log || { tail -3 $$log; status=1; }; done; done; exit $$status
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
@@ -207,6 +231,7 @@ help:
 	@echo "targets                               floorplan targets of the placed design, spares of the final one"
 	@echo "eco                                   ECO stage on the routed database"
 	@echo "check_route                           router rules, wiring and slack of the routed design"
+	@echo "integration_timing                    hold by kind, recovery and clock arrival of a sign-off run"
 	@echo "views                                 hand-off views of the final layout in build/views"
 	@echo "pins_doc                              doc/pins.rst from the final DEF"
 	@echo "check_pins                            doc/pins.rst against the final DEF"
