@@ -117,9 +117,11 @@ export CTS_ARGS = -max_skew 30 \
 # through the test clock mux, and the functional ends that routing left
 # under the margin. An end under CAB_ECO_HOLD_MARGIN ps is aimed
 # CAB_ECO_HOLD_BEYOND ps past it; before the ECO of run R05 the sign-off
-# command read the shift paths at most 0.4 ps worse than this stage.
+# command read the shift paths at most 0.4 ps worse than this stage. On the
+# first layout with spare cells this stage read 3.0 ps at FF in shift, where
+# the route check, one corner at a time, read 1.4 ps, so the margin is 6 ps.
 export CAB_ECO_MODES       = shift func
-export CAB_ECO_HOLD_MARGIN = 3
+export CAB_ECO_HOLD_MARGIN = 6
 export CAB_ECO_HOLD_BEYOND = 3
 
 # ------------------------------------------------------------------------------

@@ -179,11 +179,13 @@ utl::info FLW 951 "clock tree: the clock gates of $index macros hung on the regi
 # The tree was built without the macro clock gates. A leaf net that takes
 # gates of macros far apart spans up to 150 um, and one driver at the centre
 # of its gates left 61 ps at TT on the gates' clock pins at the far end of a
-# net that joined both macro rows (the first layout of release 1.1). Where a
-# leaf net with gates spans more than 60 um, its gates are split by macro row
-# and into runs of at most 40 um along the row, and each run gets a BUFx16f
-# of its own, two rows above the gates at the run's centre. The leaf keeps
-# its own loads and the macros take one stage more.
+# net that joined both macro rows (the first layout of release 1.1), and a
+# leaf of 58 um with eight gates and four other loads left 59 ps on one
+# driver (the first layout of release 1.2). Where a leaf net with gates spans
+# more than 40 um, its gates are split by macro row and into runs of at most
+# 40 um along the row, and each run gets a BUFx16f of its own, two rows above
+# the gates at the run's centre. The leaf keeps its own loads and the macros
+# take one stage more.
 proc pin_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -195,7 +197,7 @@ foreach gate $::macro_clock_gates {
 }
 
 set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set long_limit [expr {60 * $dbu}]
+set long_limit [expr {40 * $dbu}]
 set run_limit  [expr {40 * $dbu}]
 set drivers 0
 set driver_boxes {}
