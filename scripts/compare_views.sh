@@ -33,7 +33,11 @@ for file in $files; do
   else
     bytes=$(cmp -l "$first/$file" "$second/$file" 2>/dev/null | wc -l)
     offset=$(cmp "$first/$file" "$second/$file" | sed -n 's/.*byte \([0-9]*\).*/\1/p')
-    echo "differs  $name: $bytes bytes, first at byte $offset"
+    detail=""
+    if [[ $name == *.gds ]]; then
+      detail="; $(python3 "$(dirname "$0")/gds_diff.py" "$first/$file" "$second/$file")"
+    fi
+    echo "differs  $name: $bytes bytes, first at byte $offset$detail"
   fi
 done
 exit $status
