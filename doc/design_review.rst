@@ -232,6 +232,30 @@ Changes made after the reviews are listed with the case that they create.
        low and high on each port in a ``workload`` run, each assertion
        firing alone, and none without a fault); every bench run, with the
        assertions
+   * - 39
+     - The integration notes of release 1.1 gave the hold slack by kind of
+       path and the reset recovery slack of run R08, and no clock arrival
+       range of the release's own layout. A tile that balanced its hold
+       to them would use figures of another layout.
+     - medium
+     - ``make integration_timing`` reads a finished sign-off run's netlist,
+       libraries, SPEF and effective constraints, one corner and mode per
+       session, on the timer that the sign-off command uses, and prints
+       the worst hold by kind of path, the recovery of ``rst_n`` and
+       ``presetn`` and the clock arrival range. The notes give the release
+       run's figures.
+     - run R13; on run R11 it gave the sign-off command's hold, recovery
+       and mean arrival to 0.1 ps
+   * - 40
+     - The hand-off views of release 1.1 were written in two builds of one
+       commit and never compared, so a view that changes from build to
+       build would reach the tile unnoticed.
+     - low
+     - ``scripts/compare_views.sh`` compares two builds of the views file
+       by file and, for the GDS, record by record (``scripts/gds_diff.py``).
+       Two builds of the release commit give identical views but for the
+       GDS, whose library and structure headers carry the time of writing.
+     - run R13
 
 4. Protocol Model Findings
 ==========================
