@@ -9,7 +9,9 @@ extraction, the others are the flow's, and hold is the worst over the
 modes. Area is the standard-cell area without the macros, of the
 synthesized netlist at synthesis and of the final layout in a sign-off
 run. Run R09 was built from the working tree on commit ecdf33c with an
-earlier clock tree step, which its record describes. A dash means the
+earlier clock tree step, which its record describes. Run R12 was built
+three times in the working tree; the row gives its last build, which is
+the flow of commit 488e335, and its record gives the two before. A dash means the
 stage did not produce the figure or it was not
 recorded.
 
@@ -27,4 +29,6 @@ R08  e0524b0  48         release    +10.1 so  0         +5.3 FF so  1         0 
 R09  ecdf33c  48         route      +3.9      0         +3.3 FF     5         0    82,141 placed   13,847         ``r09_gated_first.rst``
 R10  18401d9  48         route      +9.8      0         +4.9 FF     3         0    82,141 placed   13,898         ``r10_gated_full_rows.rst``
 R11  53d2d71  48         release    +10.0 so  0         +4.3 FF so  3         0    82,141 placed   13,898 so      ``r11_release_gated.rst``
+R12  488e335  48         route      +5.4      0         +4.5 FF     1         0    82,891 placed   -              ``r12_spares_first.rst``
+R13  488e335  48         release    +9.9 so   0         +5.1 FF so  1         0    82,891 placed   13,884 so      ``r13_release_spares.rst``
 ===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================

@@ -4,16 +4,16 @@ ishigaki_cab,bench_lines_per_kcycle,437
 ishigaki_cab,bench_power_from_ns,4582
 ishigaki_cab,bench_power_to_ns,6248
 ishigaki_cab,bench_spread_lines_per_kcycle,681
-ishigaki_cab,cell_area_um2,13898.4
+ishigaki_cab,cell_area_um2,13883.7
 ishigaki_cab,core_area_um2,33312.4
 ishigaki_cab,die_area_um2,34154.5
 ishigaki_cab,excepted_endpoints,282
 ishigaki_cab,exceptions,23
-ishigaki_cab,hold_slack_ns,0.004332
+ishigaki_cab,hold_slack_ns,0.005069
 ishigaki_cab,max_delays_ns,0.833
 ishigaki_cab,period_ns,0.833
-ishigaki_cab,power_mw,127.387
-ishigaki_cab,setup_slack_ns,0.010044
+ishigaki_cab,power_mw,126.514
+ishigaki_cab,setup_slack_ns,0.009876
 ishigaki_cab,synth_cells,74414
 ishigaki_cab,timed_endpoints,137484
-ishigaki_cab,wire_length_um,765682
+ishigaki_cab,wire_length_um,767368
