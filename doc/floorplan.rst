@@ -231,12 +231,18 @@ A leaf net that feeds gates of macros far apart spans up to 150 um. On
 the first layout of release 1.1 (run R09) one BUFx16f at the centre of
 each such net's gates left 61.1 ps at TT at the far gates' clock pins, on
 a net that joined both macro rows. Where a leaf net with gates spans more
-than 60 um, its gates are now split by macro row and into runs of at most
-40 um along the row, and each run gets a BUFx16f of its own in the full
-row two rows above them: 15 drivers for 58 gates. The worst clock pin of
-the whole tree is then a register file's rclk at 44.3 ps at TT and
-65.9 ps at SS, which the route check reports in every mode and corner
-with the setup and hold of every gate's enable (run R10).
+than 60 um, its gates were split by macro row and into runs of at most
+40 um along the row, and each run got a BUFx16f of its own in the full
+row two rows above them: 15 drivers for 58 gates (run R10). With the
+spare cells the tree builder gave other leaves, and one of 58.5 um with
+eight gates and four other loads on one driver left 59.4 ps at TT on its
+far gate (run R12). Leaves with gates are therefore split from 40 um, which
+gives 13 drivers for the 58 gates. The route check reports every clock
+pin in every mode and corner, with the setup and hold of every gate's
+enable. In release 1.2 its worst clock pin at TT is a read-data register
+of ROB lane 5 bank 0 at 52.0 ps, whose gate drives its 64 registers from
+one BUFx16f in the north band, and at SS a register file's rclk at
+65.9 ps (run R12).
 
 Once the tree stands, each scan chain keeps its flops, its first and its
 last, but takes them leaf by leaf of the tree, in the order in which the

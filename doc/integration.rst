@@ -14,13 +14,13 @@ registers are specified in the Ishigaki-CAB Interface Specification, and the
 BIST in the Ishigaki-CAB Memory BIST Programming Note.
 
 The figures below that depend on the layout come from run R08, the release
-run of release 1.0, where release 1.1 leaves them as they were: the
-outline, the pins, the supply grid and the scan chains are the same in its
-run R11, whose final DEF the pin order check compares with the Pin Order
-document. The static drop, the power and the clock arrival are given for
-run R11, the release run of release 1.1, and each figure names its run.
-Figures that rest on the register file's typical-only view are estimates
-and are marked so.
+run of release 1.0, where later releases leave them as they were: the
+outline, the pins, the supply grid and the scan chains are the same in run
+R13, the release run of release 1.2, whose final DEF the pin order check
+compares with the Pin Order document. The static drop, the power, the clock
+arrival, the reset recovery and the hold margin are given for run R13, and
+each figure names its run. Figures that rest on the register file's
+typical-only view are estimates and are marked so.
 
 2. Placement
 ============
@@ -79,6 +79,19 @@ west    122    M4     APB, ``presetn``, ``pclk``, ``clk``,
 The west pins lie between y = 56.700 and 68.316 um, with ``clk`` at
 y = 65.340 um (R08).
 
+2.4 Spare cells
+---------------
+
+From release 1.2 the block carries 750 spare cells in 50 clusters for
+metal-only ECOs (run R13). Each cluster holds two SDFHx1, one DFFASRHQNx1,
+two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two inverters, a buffer
+and a tie cell of each polarity, all in regular Vt. Their inputs are tied,
+their outputs are open and they are on no scan chain. They are named
+``spare_cNN_KIND_I`` and appear in the netlist and the views as cells of
+the block, driving nothing. Every standard-cell site lies within 22.0 um of
+a spare of each kind. Their plan is given in the Ishigaki-CAB Floorplan and
+Power Grid document, section 8.
+
 3. Power
 ========
 
@@ -112,8 +125,8 @@ between the tile's M8 crossings counts in the tile's share.
 =======  ====================  ======  =======
 Rail     Block drop            Limit   Run
 =======  ====================  ======  =======
-VDD      0.42% (2.96 mV)       1.5%    R11
-VSS      0.83% (5.81 mV)       1.5%    R11
+VDD      0.45% (3.15 mV)       1.5%    R13
+VSS      0.78% (5.47 mV)       1.5%    R13
 =======  ====================  ======  =======
 
 These drops are estimates, since they rest on the macros' power (section
@@ -122,7 +135,7 @@ These drops are estimates, since they rest on the macros' power (section
 3.3 Power on the workload
 -------------------------
 
-The sign-off command's power analysis of run R11 used the activity of the
+The sign-off command's power analysis of run R13 used the activity of the
 ``workload`` run of the testbench (reads and full-line writes on eight IDs)
 in its power window, from 4,582 to 6,248 ns, in the mode ``func`` at the
 typical corner. The register files' power comes only from their typical-only
@@ -132,14 +145,14 @@ estimate. The activity has no glitches.
 =======================  ==========  =====
 Component                Power (mW)  Run
 =======================  ==========  =====
-Total                    127.4       R11
-Macros (29)              90.9        R11
-Clock network            9.3         R11
-Leakage                  3.8         R11
+Total                    126.5       R13
+Macros (29)              90.9        R13
+Clock network            8.6         R13
+Leakage                  3.8         R13
 =======================  ==========  =====
 
-At 0.70 V the total draws about 182 mA on each rail of one copy, so the two
-copies draw about 364 mA (release 1.0: 388 mA and 777 mA, run R08).
+At 0.70 V the total draws about 181 mA on each rail of one copy, so the two
+copies draw about 361 mA (release 1.0: 388 mA and 777 mA, run R08).
 
 4. Clocks and Resets
 ====================
@@ -163,18 +176,20 @@ where the tree builder balances every register below it. The tile sees the
 insertion delay below from the ``clk`` pin to the block's registers, which
 the Liberty views carry in their arcs.
 
-======  ====================  =====
-Corner  Mean arrival (ps)     Run
-======  ====================  =====
-SS      322                   R11
-TT      239                   R11
-FF      191                   R11
-======  ====================  =====
+======  =================  ==================  ==================  =====
+Corner  Mean arrival (ps)  Registers (ps)      Register files (ps)  Run
+======  =================  ==================  ==================  =====
+SS      314.6              298.0 to 347.8      302.0 to 334.6      R13
+TT      233.5              219.1 to 257.3      223.6 to 251.0      R13
+FF      187.8              174.1 to 208.3      179.5 to 204.1      R13
+======  =================  ==================  ==================  =====
 
-The sign-off command gives the tree a skew of 40.7 ps in run R11. In run
-R08 the arrivals ranged from 314 to 354 ps at SS, 232 to 260 ps at TT and
-183 to 209 ps at FF about means of 328, 243 and 195 ps; the range of run
-R11 was not read out.
+The mean and the register range are taken over the 20,045 registers on
+``clk`` in func, each midway between its early and its late arrival, and
+the last column over the 58 register-file clock pins, which the mean leaves
+out (``make integration_timing`` on the sign-off run). The sign-off
+command gives the tree a skew of 49.8 ps in run R13. Release 1.1 had means
+of 322, 239 and 191 ps (run R11).
 
 4.2 Resets
 ----------
@@ -218,9 +233,14 @@ Ports                                  Clock   func and bist       shift
 
 Every input, the clocks included, is driven by a ``BUFx2_ASAP7_75t_R``, and
 every output drives 4 fF, about three buffer inputs and 10 um of wire.
-``rst_n`` and ``presetn`` reach every synchronizer and port gate within one
-core cycle (833 ps), with 396 ps of recovery slack at SS in run R08
-(release 1.0).
+``rst_n`` and ``presetn`` must reach the asynchronous pins of their first
+flip-flops within one core cycle (833 ps): five for ``rst_n`` (its
+synchronizer and the three copies of its output) and two for ``presetn``.
+In run R13 the recovery slack at SS is 383.1 ps for ``rst_n`` and
+830.9 ps for ``presetn`` (``make integration_timing``). Removal is not
+timed, because the reset inputs have no hold check. The arcs through the
+reset copies' asynchronous clear to the ready and valid port gates are
+not timed by the sign-off command's settings either.
 ``test_mode``, ``test_scan_en`` and ``test_mbist_en`` are static within a
 mode and are not timed.
 
@@ -232,27 +252,27 @@ timing therefore adds its own driver and load.
 ==============
 
 The block meets hold with a minimum input and output delay of 0 at its mean
-clock arrival. The table gives the worst hold slack of run R08 (release
-1.0) in the sign-off command's timing, by kind of path. In run R11
-(release 1.1) the worst hold at FF is +6.0 ps in func and bist and +4.3 ps
-in shift; it was not split by kind of path.
+clock arrival. The table gives the worst hold slack of run R13 (release
+1.2) in the sign-off command's timing, by kind of path, as ``make
+integration_timing`` prints it. Register to register, register to output
+port and register-file input are those of func.
 
 ==============================  ==========  ==========  ==========
-Path (R08)                      SS          TT          FF
+Path (R13)                      SS          TT          FF
 ==============================  ==========  ==========  ==========
-input port to register, func    +33.5 ps    +13.4 ps    +5.9 ps
-input port to register, shift   +31.8 ps    +12.5 ps    +5.3 ps
-register to register            +27.2 ps    +18.1 ps    +8.7 ps
-register to output port         +91.8 ps    +64.2 ps    +43.9 ps
+input port to register, func    +21.9 ps    +12.9 ps    +5.1 ps
+input port to register, shift   +22.8 ps    +14.1 ps    +5.9 ps
+register to register            +15.9 ps    +14.9 ps    +10.3 ps
+register to output port         +87.6 ps    +60.3 ps    +42.3 ps
+register-file input             +83.7 ps    +40.3 ps    +14.9 ps
 ==============================  ==========  ==========  ==========
 
 A flat or hierarchical timing of the tile should therefore expect about
-4 ps of hold margin at the block's inputs at FF. An input that changes
+5 ps of hold margin at the block's inputs at FF. An input that changes
 earlier than the block's mean clock arrival fails hold inside the block, so
 hold at the block's inputs must be met by delay on the tile's side. Paths
 through a register file are estimates, since its view is typical only and
-takes a 10% derate, but none of the worst paths in the table passes through
-one. A flat timing of the tile with both copies has not been run.
+takes a 10% derate. A flat timing of the tile with both copies has not been run.
 
 7. Test
 =======
