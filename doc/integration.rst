@@ -176,13 +176,13 @@ where the tree builder balances every register below it. The tile sees the
 insertion delay below from the ``clk`` pin to the block's registers, which
 the Liberty views carry in their arcs.
 
-======  =================  ==================  ==================  =====
+======  =================  ==================  ===================  =====
 Corner  Mean arrival (ps)  Registers (ps)      Register files (ps)  Run
-======  =================  ==================  ==================  =====
-SS      314.6              298.0 to 347.8      302.0 to 334.6      R13
-TT      233.5              219.1 to 257.3      223.6 to 251.0      R13
-FF      187.8              174.1 to 208.3      179.5 to 204.1      R13
-======  =================  ==================  ==================  =====
+======  =================  ==================  ===================  =====
+SS      314.6              298.0 to 347.8      302.0 to 334.6       R13
+TT      233.5              219.1 to 257.3      223.6 to 251.0       R13
+FF      187.8              174.1 to 208.3      179.5 to 204.1       R13
+======  =================  ==================  ===================  =====
 
 The mean and the register range are taken over the 20,045 registers on
 ``clk`` in func, each midway between its early and its late arrival, and
