@@ -95,7 +95,9 @@ cycles from its setup phase to PREADY (printed by the ``apb`` run).
 ======  ============  ======  ==============================================
 Offset  Name          Access  Fields
 ======  ============  ======  ==============================================
-0x004   CONTROL       RW      [0] DRAIN: stop accepting AW and AR
+0x004   CONTROL       RW      [0] DRAIN: stop accepting AW and AR,
+                              [1] COPY_OFF: serve no read from the merge
+                              buffer
 0x008   STATUS        RO      [0] IDLE, [1] BIST_BUSY, [2] BIST_DONE,
                               [3] BIST_FAIL
 0x010   BIST_CONTROL  WO      [0] START: write 1 to start a run; reads 0
@@ -136,17 +138,23 @@ idle first.
 ====  ============================================================
 Step  Action
 ====  ============================================================
-1     write CONTROL.DRAIN = 1
+1     write CONTROL with DRAIN = 1 and COPY_OFF as wanted
 2     poll STATUS until IDLE is 1
 3     write BIST_CONTROL.START = 1
 4     poll STATUS until BIST_DONE is 1
 5     read STATUS.BIST_FAIL, BIST_RESULT and BIST_CYCLES
-6     write CONTROL.DRAIN = 0
+6     write CONTROL with DRAIN = 0 and COPY_OFF as wanted
 ====  ============================================================
 
 With the bridge idle, BIST_CYCLES reads 3,597 at step 5. The run overwrites
 every macro. No functional state is held in the memories while the bridge
 is idle, so nothing has to be restored.
+
+A CONTROL write writes both DRAIN and COPY_OFF, so steps 1 and 6 give
+COPY_OFF the value that the bridge is to run with, normally the one read
+from CONTROL before step 1. COPY_OFF keeps its value through the run and
+has no effect on it, because it acts only on reads that meet a write in the
+bridge, and the collars switch only once no line is in flight.
 
 3.2 From the tile's test controller
 -----------------------------------
@@ -249,9 +257,10 @@ Event during a run            Effect
 ============================  ================================================
 core reset (``rst_n``)        the run ends; the collars return to the
                               functional side; ``test_mbist_done``,
-                              ``test_mbist_fail``, STATUS, BIST_RESULT,
-                              BIST_CYCLES and BIST_INJECT read 0; the
-                              bridge serves traffic as after any core reset
+                              ``test_mbist_fail``, CONTROL, STATUS,
+                              BIST_RESULT, BIST_CYCLES and BIST_INJECT read
+                              0; the bridge serves traffic as after any
+                              core reset
 APB reset (``presetn``)       the run goes on and completes with its normal
                               length and results; APB accesses resume after
                               the reset as usual
@@ -259,8 +268,9 @@ read of any register          allowed; STATUS.BIST_BUSY reads 1 and
                               BIST_RESULT the flags so far
 write of BIST_CONTROL.START   ignored; the run keeps its length
 write of BIST_INJECT          takes effect at once (section 5)
-write of CONTROL.DRAIN        allowed; AW and AR stay stopped until the run
-                              ends
+write of CONTROL              allowed; AW and AR stay stopped until the run
+                              ends whatever DRAIN holds; COPY_OFF takes the
+                              written value at once
 AXI AW or AR offered          not accepted until the run ends
 ============================  ================================================
 
@@ -316,7 +326,9 @@ BIST_CYCLES stopping at 65,535 (the testbench's watchdog ends any run that
 waits that long), the exclusion of the functional side while
 ``test_mbist_en`` is 1, and the assignment of each bit to its instance,
 which the testbench cannot see since it drives only the ports. The
-injection walk shows that each BIST_INJECT.MACRO value sets its own bit of
-BIST_RESULT and no other. The memory model of the testbench has no faults,
-so the runs show that a fault-free macro passes every element, not which
-faults the algorithm finds.
+statements on CONTROL.COPY_OFF in sections 3.1 and 6 are taken from the
+RTL, and no run in the table checks them. The injection walk shows that
+each BIST_INJECT.MACRO value sets its own bit of BIST_RESULT and no other.
+The memory model of the testbench has no faults, so the runs show that a
+fault-free macro passes every element, not which faults the algorithm
+finds.

@@ -210,7 +210,12 @@ because a return that arrives while the block is in reset is lost. The
 before and one cycle after ``rst_n`` and checks both orders.
 
 A core reset with lines in flight is fatal to coherence for the host. Before
-``rst_n``, software sets CONTROL.DRAIN and waits for STATUS.IDLE.
+``rst_n``, software sets CONTROL.DRAIN and waits for STATUS.IDLE. The same
+CONTROL write also writes CONTROL.COPY_OFF, so it must carry the COPY_OFF
+value that software wants, for example the value read from CONTROL first.
+The core reset clears both fields, and software that runs the bridge with
+COPY_OFF set writes it again after the release. The APB reset alone leaves
+CONTROL as it was.
 
 5. Port Timing
 ==============

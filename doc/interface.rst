@@ -398,6 +398,66 @@ a write line in any other state waits. It is served by a copy as soon as the
 line reaches a state above, and otherwise sends RdCurr once the write's
 entry has retired.
 
+CONTROL.COPY_OFF turns this service off. At 0, its reset value, the block
+behaves cycle for cycle as it does without the field. At 1, no read is
+served from the merge buffer. A read line that matches a write line held in
+the block then waits whatever the write's state, and sends RdCurr once the
+write's entry has retired. Such a read waits for the write to complete
+with the host before its own round trip starts, and every later line
+request waits behind it (section 5.1). Its data, its RRESP and the order of
+R per ID follow sections 3.2 and 5.1 as for any read issued after the
+write.
+
+A CONTROL write reaches the core clock through the APB crossing, as for
+DRAIN, and is carried out there before the access completes on APB.
+COPY_OFF governs the decisions of the allocate stage from the core clock
+cycle after the one in which it is written. A read line is decided in the
+cycle in which it is served by a copy or takes an entry. While it waits,
+the choice is made again each cycle with that cycle's value. A read line of
+a burst accepted after the CONTROL write has completed therefore meets the
+new value. A read line decided while the write is crossing can meet either
+value, and which one it meets is free.
+
+The table gives the effect of a change of COPY_OFF on lines already in the
+block, and of the other events that meet the field.
+
+==============================  ============================================
+Event                           Effect
+==============================  ============================================
+COPY_OFF set, copies queued     Copies already decided complete from the
+                                merge buffer, and the write's entry
+                                retires only after its copies have read the
+                                slot.
+COPY_OFF set, read waiting      The read keeps waiting and sends RdCurr
+                                once the write's entry has retired.
+COPY_OFF cleared, read waiting  The read is served by a copy if the write
+                                line is in a state above in some cycle
+                                before its entry retires, and otherwise
+                                sends RdCurr once the entry has retired.
+                                Which of the two happens is free. A copy
+                                returns the write's line as above, and
+                                RdCurr returns the line as for any read
+                                issued after the write.
+CONTROL write with DRAIN        Both fields take the written values, since
+                                one write sets both (section 6). COPY_OFF
+                                is independent of DRAIN and is not part of
+                                STATUS.IDLE. Each read line accepted before
+                                the drain is decided under the value in
+                                force at its decision.
+memory BIST run                 COPY_OFF keeps its value through the run
+                                and can be written and read during it. A
+                                read accepted before the start is served in
+                                the run's arm window (Ishigaki-CAB Memory
+                                BIST Programming Note, section 3.3) under
+                                the value in force. No read reaches the
+                                allocate stage while the memories are
+                                tested, and the field acts again on the
+                                reads accepted after the run.
+core reset (``rst_n``)          COPY_OFF reads 0 after the reset.
+APB reset (``presetn``) alone   COPY_OFF keeps its value, since the
+                                register file is in the core domain.
+==============================  ============================================
+
 6. Registers
 ============
 
@@ -412,7 +472,9 @@ PSLVERR and reads 0.
 Offset  Name          Access  Fields
 ======  ============  ======  ===========================================
 0x000   ID            RO      0x1CAB0100
-0x004   CONTROL       RW      [0] DRAIN: stop accepting AW and AR
+0x004   CONTROL       RW      [0] DRAIN: stop accepting AW and AR,
+                              [1] COPY_OFF: serve no read from the
+                              merge buffer (section 5.5)
 0x008   STATUS        RO      [0] IDLE, [1] BIST_BUSY, [2] BIST_DONE,
                               [3] BIST_FAIL
 0x00C   ERROR         W1C     [0] GO_ERROR, [1] POISON, [2] UNSUPPORTED
@@ -421,6 +483,12 @@ Offset  Name          Access  Fields
 0x018   BIST_CYCLES   RO      [15:0] cycles of the last BIST run
 0x01C   BIST_INJECT   RW      [4:0] MACRO, [8] ENABLE
 ======  ============  ======  ===========================================
+
+CONTROL reads DRAIN in bit 0, COPY_OFF in bit 1 and 0 in bits 31:2. Both
+fields reset to 0 with the core reset. They lie in byte 0, so a CONTROL
+write with ``apb_pstrb[0]`` set writes both. Software that changes one of
+them writes the other with the value that it wants, by reading CONTROL
+first or from its own copy. COPY_OFF is new in release 1.2.1.
 
 STATUS.IDLE is 1 when DRAIN is set, no burst is outstanding or held in the
 front end, the tracker is empty, no snoop, forward or pull is pending, and

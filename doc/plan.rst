@@ -164,8 +164,8 @@ wait for ever. A stall in R5 holds R3 and R4 and stops issue in R2. R3 has two p
 comes straight from a register and lines still flow at one a cycle.
 
 A read whose match is a write entry holding a complete line that no snoop
-has taken is served from the merge buffer (section 4.5). It takes no entry
-and makes no host request.
+has taken is served from the merge buffer (section 4.5), unless
+CONTROL.COPY_OFF is set. It takes no entry and makes no host request.
 
 3.4 Allocation
 --------------
@@ -422,6 +422,16 @@ reused under a pending copy. A copy queued before the GO_WritePull still
 completes. A read that matches a write line that is not complete, or whose
 GO_WritePull has been received, stalls in R5 until the entry retires and
 then sends RdCurr.
+
+CONTROL.COPY_OFF turns the copy off. R5 decides a copy only while the field
+is 0, so with it set a read that matches a complete line stalls and then
+sends RdCurr, as for a line that is not complete. The field is a flip-flop
+of the register file on ``clk`` and drives R5 directly, so a CONTROL write
+governs R5 from the next cycle on. A read stalled in R5 is decided again
+each cycle, so one that stalls under the field set can be copied once the
+field is cleared, if its line is still complete. Copies already queued are
+not affected, and their write entry waits for them as before. An assertion
+in the tracker fails if a copy is pushed while the field is set.
 
 5. Host Transmit
 ================
