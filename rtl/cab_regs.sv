@@ -37,6 +37,7 @@ module cab_regs
   input  logic              event_poison,
   input  logic              event_unsupported,
   output logic              drain,
+  output logic              copy_off,
 
   // ---------------------------------------------------------------------------
   // Memory BIST
@@ -151,6 +152,7 @@ module cab_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_control <= 1'b0;
+      copy_off      <= 1'b0;
       error_status  <= '0;
       inject_macro  <= '0;
       inject_enable <= 1'b0;
@@ -159,6 +161,7 @@ module cab_regs
     end else begin
       if (write_enable && word == REG_CONTROL && access_strobes[0]) begin
         drain_control <= access_data[0];
+        copy_off      <= access_data[1];
       end
       error_status <= (error_status & ~error_clear) | {event_unsupported, event_poison, event_go_error};
       if (write_enable && word == REG_BIST_INJECT && access_strobes[0]) begin
@@ -184,7 +187,7 @@ module cab_regs
   always_comb begin
     case (word)
       REG_ID:           read_value = ID_VALUE;
-      REG_CONTROL:      read_value = {31'd0, drain_control};
+      REG_CONTROL:      read_value = {30'd0, copy_off, drain_control};
       REG_STATUS:       read_value = {28'd0, bist_fail, bist_done, bist_busy, idle};
       REG_ERROR:        read_value = {29'd0, error_status};
       REG_BIST_RESULT:  read_value = {{(32 - MACROS){1'b0}}, bist_result};

@@ -34,6 +34,7 @@ module cab_tracker
   output logic [MEM_W-1:0]      desc_write_word,
   output logic                  copy_push,
   input  logic                  copy_ready,
+  input  logic                  copy_off,
   output logic [CQID_W-1:0]     copy_cqid,
   output logic [MB_SLOT_W-1:0]  copy_mb_slot,
   output logic [ROB_SLOT_W-1:0] copy_rob_slot,
@@ -379,7 +380,7 @@ module cab_tracker
   assign r5_any_match = |r5_match;
   assign r5_copy_hit  = |(r5_match & entry_copyable);
   assign r5_allocate  = r5_valid && !r5_any_match && any_free;
-  assign r5_copy      = r5_valid && (r5_request.kind == REQ_READ) && r5_copy_hit && copy_ready;
+  assign r5_copy      = r5_valid && (r5_request.kind == REQ_READ) && r5_copy_hit && copy_ready && !copy_off;
   assign r5_done      = r5_allocate || r5_copy;
   assign r3_pop       = (r3_count != 2'd0) && (!r5_valid || r5_done);
 
@@ -842,6 +843,9 @@ module cab_tracker
   assert property (@(posedge clk) disable iff (!rst_n)
     !copy_read || (|(copy_read_target & entry_valid)))
     else $error("copy read for a free CQID");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(copy_push && copy_off))
+    else $error("merge-buffer copy pushed while COPY_OFF is set");
   assert property (@(posedge clk) disable iff (!rst_n)
     (s2_match & (s2_match - 1'b1)) == '0 && (s3_match & (s3_match - 1'b1)) == '0)
     else $error("snoop stage names two entries");

@@ -234,6 +234,7 @@ module ishigaki_cab
   logic [CQID_W-1:0]     copy_cqid;
   logic [ID_W-1:0]       copy_id;
   logic                  copy_idle;
+  logic                  copy_off;
   logic [MB_SLOT_W-1:0]  copy_mb_slot;
   logic                  copy_poison;
   logic                  copy_push;
