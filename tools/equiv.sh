@@ -81,6 +81,17 @@ perl -0777 -pe '
 ' "$netlist" > "$work/in/netlist.v"
 grep -Eq "^\s*wire(\s*\[[^]]*\])?\s+test_scan_out;" "$work/in/netlist.v" || fail "test_scan_out not found in $netlist"
 
+# A register that an ECO built from a spare flop keeps the spare's name in
+# the layout. The proof's copy gives it the synthesized register's name, so
+# that the search pairs the two; the proof still decides their function.
+for pair in ${CAB_RENAME:-}; do
+  from=${pair%%=*}
+  to=${pair#*=}
+  grep -Eq "^\s*\S+\s+$from\s*\(" "$work/in/netlist.v" || fail "no instance $from in $netlist"
+  FROM="$from" TO="$to" perl -pi -e 's{^(\s*\S+\s+)\Q$ENV{FROM}\E(\s*\()}{$1\\$ENV{TO} $2}' "$work/in/netlist.v"
+  echo "equiv: $from is paired with $to"
+done
+
 # ------------------------------------------------------------------------------
 # Job
 # ------------------------------------------------------------------------------
