@@ -10,6 +10,12 @@ it. The layout rebuilt in the clone has the same final DEF, byte for byte,
 as build c of run R12, whose picture is below (the spare clusters in
 yellow).
 
+Release 1.2.1 rebuilds this layout from commit 488e335 in a clean clone
+and checks the rebuilt final DEF against the checksum below before its ECO
+starts (``make base``).
+
+   final DEF MD5 ``3e5086b6112188b53e5548669cd1d629``
+
 .. image:: r12_routed_spares.png
    :width: 100%
 

@@ -3,7 +3,9 @@
 # ==============================================================================
 # Reads the database named by CAB_DB, prints one line per check and exits 1 if
 # any fails. CAB_SPARE_CLUSTERS and CAB_SPARE_REACH give the plan's cluster
-# count and reach (um).
+# count and reach (um). CAB_SPARE_USED, where set, names a file that lists
+# the spares that an ECO has taken, one name a line; those are checked as
+# used, and the rest as spares.
 
 read_db $::env(CAB_DB)
 
@@ -42,10 +44,26 @@ foreach {kind master count} $plan {
 set clusters_planned $::env(CAB_SPARE_CLUSTERS)
 set reach_bar $::env(CAB_SPARE_REACH)
 
+set used_names {}
+if {[info exists ::env(CAB_SPARE_USED)] && $::env(CAB_SPARE_USED) ne ""} {
+  set file [open $::env(CAB_SPARE_USED)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend used_names [string trim $line]
+    }
+  }
+  close $file
+  if {![llength $used_names]} {
+    puts "spare cells: $::env(CAB_SPARE_USED) lists no spare"
+    exit 1
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Spares by cluster and kind
 # ------------------------------------------------------------------------------
 set spares {}
+set used {}
 set placed 0
 set area 0.0
 set unknown {}
@@ -61,7 +79,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set cluster [scan $cluster %d]
-  dict lappend spares $cluster $inst
+  if {$name in $used_names} {
+    dict lappend used $cluster $inst
+  } else {
+    dict lappend spares $cluster $inst
+  }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
@@ -72,20 +94,32 @@ foreach {kind master count} $plan {
 }
 for {set cluster 0} {$cluster < $clusters_planned} {incr cluster} {
   set counts {}
+  set taken {}
   if {[dict exists $spares $cluster]} {
     foreach inst [dict get $spares $cluster] {
       dict incr counts [dict get $kind_of [[$inst getMaster] getName]]
     }
   }
+  if {[dict exists $used $cluster]} {
+    foreach inst [dict get $used $cluster] {
+      dict incr taken [dict get $kind_of [[$inst getMaster] getName]]
+    }
+  }
   foreach {kind master count} $plan {
     set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    set gone  [expr {[dict exists $taken $kind] ? [dict get $taken $kind] : 0}]
     dict incr totals $kind $found
-    if {$found != $count} {
-      lappend wrong [format "cluster %02d has %d %s of %d" $cluster $found $kind $count]
+    if {$found != $count - $gone} {
+      lappend wrong [format "cluster %02d has %d %s of %d, %d used" $cluster $found $kind $count $gone]
     }
   }
 }
 foreach cluster [dict keys $spares] {
+  if {$cluster >= $clusters_planned} {
+    lappend wrong [format "cluster %02d is not in the plan" $cluster]
+  }
+}
+foreach cluster [dict keys $used] {
   if {$cluster >= $clusters_planned} {
     lappend wrong [format "cluster %02d is not in the plan" $cluster]
   }
@@ -97,6 +131,45 @@ verdict spare_count [expr {[llength $wrong] == 0 && [llength $unknown] == 0}] \
          : [llength $wrong] ? "[llength $wrong] wrong, first [lindex $wrong 0]" \
          : [format "%d clusters, %d cells (%s), %.1f um2, %.2f%% of %d placed cells" \
               [dict size $spares] $cells $by_kind $area [expr {100.0 * $cells / $placed}] $placed]}]
+
+# ------------------------------------------------------------------------------
+# Used spares
+# ------------------------------------------------------------------------------
+# Each listed spare exists, and is wired: no input stays on a tie net and its
+# output drives a net.
+set found_used {}
+set faults {}
+set used_kinds {}
+dict for {cluster insts} $used {
+  foreach inst $insts {
+    set name [$inst getName]
+    lappend found_used $name
+    dict incr used_kinds [dict get $kind_of [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL"} {
+        lappend faults "$name/$pin is open"
+      } elseif {[string match spare_c*_lo [$net getName]] || [string match spare_c*_hi [$net getName]]} {
+        lappend faults "$name/$pin is still on [$net getName]"
+      }
+    }
+  }
+}
+foreach name $used_names {
+  if {$name ni $found_used} {
+    lappend faults "$name is listed but is no spare of the layout"
+  }
+}
+if {[llength $used_names]} {
+  verdict spare_used [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? "[llength $faults] faults, first [lindex $faults 0]" \
+                             : "[llength $found_used] used as listed ([join [lmap {kind count} $used_kinds {format "%s %d" $kind $count}] {, }]), every pin wired"}]
+}
 
 # ------------------------------------------------------------------------------
 # Ties, outputs, status
@@ -200,8 +273,8 @@ verdict spare_clear [expr {[llength $inside] == 0}] \
 # ------------------------------------------------------------------------------
 # Reach
 # ------------------------------------------------------------------------------
-# The largest distance from a standard-cell site to the nearest spare of each
-# kind, centre to centre. Sites are sampled every 1 um along every second row
+# The largest distance from a standard-cell site to the nearest unused spare
+# of each kind, centre to centre. Sites are sampled every 1 um along every second row
 # and at both ends of each row, so an unsampled site lies within 0.57 um of a
 # sample. The bar is judged on the worst sample plus that bound.
 set sample_bound 0.57
@@ -261,6 +334,20 @@ foreach sample $samples {
       set d [expr {hypot($px - $sx, $py - $sy)}]
       if {![dict exists $best $kind] || $d < [dict get $best $kind]} {
         dict set best $kind $d
+      }
+    }
+  }
+  # A kind that an ECO has used up in the nearby clusters is sought in all.
+  foreach kind $spare_kinds {
+    if {[dict exists $best $kind]} continue
+    foreach centre $cluster_centres {
+      foreach point [lindex $centre 2] {
+        lassign $point other px py
+        if {$other ne $kind} continue
+        set d [expr {hypot($px - $sx, $py - $sy)}]
+        if {![dict exists $best $kind] || $d < [dict get $best $kind]} {
+          dict set best $kind $d
+        }
       }
     }
   }

@@ -143,6 +143,36 @@ if {$count > 0} {
 # ------------------------------------------------------------------------------
 select -type Inst -name "spare_*" -highlight 1
 
+# Spares that an ECO has used, and the nets that it rewired, in red, with
+# the cluster's name beside them
+proc read_names {variable} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    return {}
+  }
+  set file [open $::env($variable)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  return $names
+}
+set labelled {}
+foreach name [read_names CAB_ECO_SPARES] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no spare $name in $results/$stage.def"
+  }
+  gui::highlight_inst $name 4
+  regexp {^spare_(c\d+)_} $name -> cluster
+  if {$cluster ni $labelled} {
+    lappend labelled $cluster
+    set box [$inst getBBox]
+    add_label -position [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] \
+      -anchor "bottom left" -color red -size 11 "ECO $cluster"
+  }
+}
+foreach name [read_names CAB_ECO_NETS] {
+  select -type Net -name $name -highlight 4
+}
+
 # ------------------------------------------------------------------------------
 # Pin groups by edge
 # ------------------------------------------------------------------------------
