@@ -84,9 +84,9 @@
       "+test=errors",
       "+test=apb",
       "+test=bist",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=random"
+      "+test=reset_core,reset_apb",
+      "+test=random",
+      "+test=copy_off"
     ]
   },
   "spec": "doc/interface.rst",
