@@ -270,7 +270,7 @@ integration_timing:
 # mode: setup at SS, hold at FF, slew at each. A run of release 1.2 reads the
 # same leaf before the ECO, with the ECO's nets absent.
 ECO_RUN     ?= $(INTEG_RUN)
-ECO_MODES   ?= func shift
+ECO_MODES   ?= func bist shift
 ECO_CORNERS ?= SS TT FF
 ECO_NETS    ?= $(RESULTS)/eco_nets.txt
 ECO_FLOP    := spare_c18_sdff_0
@@ -313,7 +313,7 @@ views: $(FINAL_STAMP)
 	. $(OBJECTS)/vars.sh && CAB_VIEW=timing CAB_CORNER=FF CAB_LIBS="$(VIEW_LIBS_FF)" $(VIEW_RUN) > $(LOGS)/7_views_FF.log 2>&1
 	cp $(RESULTS)/6_final.gds $(VIEWS)/ishigaki_cab.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/ishigaki_cab.v
-	cp doc/bist.rst $(VIEWS)/
+	cp doc/bist.rst doc/eco.rst $(VIEWS)/
 	@ls -l $(VIEWS) $(VIEWS)/sdc
 
 # The RTL, bench and model changes of release 1.2.1 stand as one patch on
@@ -388,6 +388,7 @@ help:
 	@echo "ci                                    the checks of CI"
 	@echo "xcheck                                no unknown control output after reset (RTL)"
 	@echo "clock_gate_check                      register-file port clock assertions on held gates"
+	@echo "copy_off_check                        COPY_OFF assertion and bench against faults of the new logic"
 	@echo "scan_sim                              shift through every scan chain of the final netlist"
 	@echo "equiv                                 final netlist proved equal to the RTL, scan held off"
 	@echo "base                                  release 1.2 rebuilt from its commit in build/base"
@@ -451,6 +452,14 @@ CLOCK_GATE_RTL ?= rtl
 clock_gate_check:
 	CAB_SIMULATE="$(SIMULATE)" CAB_RTL=$(CLOCK_GATE_RTL) CAB_WORK=build/clock_gate \
 	  timeout 290 tests/clock_gate/run.sh
+
+# The tracker's COPY_OFF assertion fires when the allocate stage's copy
+# decision loses its COPY_OFF term, and the bench's copy_off run fails on each
+# of five faults of the new logic with that assertion taken out.
+.PHONY: copy_off_check
+copy_off_check:
+	CAB_SIMULATE="$(SIMULATE)" CAB_WORK=build/copy_off \
+	  timeout 1500 tests/copy_off/run.sh
 
 scan_sim:
 	CAB_LAYOUT="$(LAYOUT)" CAB_SIMULATE_GATES="$(SIMULATE_GATES)" \

@@ -30,8 +30,10 @@ step() {
 step function signoff run "$config" --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step xcheck make xcheck
 step clock_gate make clock_gate_check
+step copy_off make copy_off_check
 
-# Layout at full size, through detailed routing and the GDS
+# Release 1.2.1: release 1.2 rebuilt from its commit and checked against
+# its final DEF's checksum, then the COPY_OFF ECO on it, to the GDS
 step layout make gds
 
 # Checks on the layout
@@ -46,6 +48,8 @@ step route make check_route
 step pins make check_pins
 step scan make scan_sim
 step equiv make equiv
+step gds_layers make gds_layers
+step eco_patch make eco_patch_check
 
 echo
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -2,10 +2,11 @@
 # ==============================================================================
 # signoff.sh : the whole sign-off of the block, outside CI
 # ==============================================================================
-# Rebuilds the layout to GDS, ECO included, from the committed files (each
-# stage runs again where its inputs' content changed; from a clean checkout,
-# all of them), writes the hand-off views, runs the sign-off command on the
-# whole design in every mode and corner, and runs the project's own checks.
+# Rebuilds the layout to GDS from the committed files: release 1.2 from its
+# commit, then the COPY_OFF ECO on it (each stage runs again where its
+# inputs' content changed; from a clean checkout, all of them). Then it
+# writes the hand-off views, runs the sign-off command on the whole design in
+# every mode and corner, and runs the project's own checks.
 # With RECORD=1 the sign-off run writes its figures to runs/signoff.csv.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -43,7 +44,11 @@ step pins make check_pins
 step scan make scan_sim
 step xcheck make xcheck
 step clock_gate make clock_gate_check
+step copy_off make copy_off_check
 step equiv make equiv
+step gds_layers make gds_layers
+step eco_patch make eco_patch_check
+step eco_timing make eco_timing
 
 echo
 echo "signoff: failed steps: ${failures[*]:-none}"
