@@ -256,6 +256,75 @@ Changes made after the reviews are listed with the case that they create.
        Two builds of the release commit give identical views but for the
        GDS, whose library and structure headers carry the time of writing.
      - run R13
+   * - 41
+     - Release 1.2.1 puts COPY_OFF in byte 0 of CONTROL beside DRAIN. The
+       sequences of release 1.2 write CONTROL with 0x1 before a core reset
+       or a BIST run and with 0x0 after, so software that follows them
+       clears COPY_OFF on the way.
+     - medium
+     - The specification (section 6), the BIST Programming Note (section
+       3.1) and the integration notes (section 4.2) say that a CONTROL
+       write carries both fields and must give COPY_OFF the value wanted,
+       and that the core reset clears it.
+     - ``copy_off`` (DRAIN, BIST and core reset with COPY_OFF set)
+   * - 42
+     - The ID register still reads 0x1CAB0100 in release 1.2.1, so software
+       cannot tell it from release 1.2 by ID.
+     - low
+     - No change: the release changes only what COPY_OFF needs. Software
+       that needs the field writes it and reads CONTROL back; release 1.2
+       reads bit 1 as 0.
+     - ``apb`` (CONTROL read-back after a write of all ones is 0x3)
+   * - 43
+     - The protocol's pipeline model has no COPY_OFF, so a read that waits
+       in R5 while the field changes is not model-checked.
+     - low
+     - No change to the model. With the field set, R5 decides as it does
+       with the copy queue full, which the model checks: the read stalls,
+       and either sends RdCurr once the entry retires or is copied once the
+       bar lifts. The ECO ORs the field into the same term of the netlist
+       as the full queue. The changes of the field are covered by
+       testbench runs.
+     - ``copy_off``; pipeline model (copy queue full)
+   * - 44
+     - Review of release 1.2, clock-pin slew: at TT it rose from 28.7 ps in
+       release 1.1 to 51.3 ps, where one BUFx16f drives the 64 read-data
+       registers of ROB lane 5 bank 0 that release 1.1 split over four leaf
+       buffers. A fix changes the base layers.
+     - medium
+     - Open for the next base-layer release. The ECO adds one sink to the
+       register file's leaf ``clknet_leaf_58_clk_tap``: 26 sinks against
+       25, skew over them 1.1 ps at SS against 1.2 ps, largest clock-pin
+       slew on it 24.6 ps at TT against 23.4 ps, so the worst pin of the
+       block stays the one of ROB lane 5.
+     - runs R13 and R14 (``make eco_timing``); sign-off clocks check
+   * - 45
+     - Review of release 1.2, two timers: the route check reads the worst
+       setup at SS in func as +5.4 ps against the sign-off command's
+       +9.9 ps (run R13), both on CXL inputs into ``snoop_search_line``.
+     - low
+     - Explained, no change. The place-and-route tool's timer adds 3.4 to
+       3.8 ps to each OA332x1 whose A2 and A3 carry one net, for the two
+       inputs switching together, where the sign-off command's timer takes
+       the Liberty arc alone. With that term off and the same SPEF the two
+       agree to 0.1 ps. The route check's own extraction costs a further
+       0.5 to 0.8 ps, and its choice of reference register, from three
+       corners loaded, moves the port budget by about 1 ps. A circuit
+       simulation of the cell at SS gave 2.3 ps for the joint switching, so
+       on these paths the sign-off figure is about 2 ps optimistic and the
+       route check about 1.5 ps pessimistic (an estimate from one stimulus).
+       The ECO's new paths are judged on the sign-off command's timer.
+     - run R13, re-timed with the term off and with each SPEF (run R14)
+   * - 46
+     - Review of release 1.2, GDS not repeatable: two builds of release 1.2
+       differ in 282 time-stamp records of the GDS (BGNLIB and 281 BGNSTR).
+     - low
+     - Fixed for release 1.2.1. ``scripts/gds_stamps.py`` sets every time
+       stamp of the final GDS to 1 January 1970, 00:00:00, so two builds of
+       one commit are equal byte for byte. The base layout of release 1.2
+       is rebuilt by its own commit and keeps its stamps; it is compared
+       layer by layer, where stamps do not count.
+     - run R15 (two builds compared)
 
 4. Protocol Model Findings
 ==========================

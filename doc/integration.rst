@@ -92,6 +92,11 @@ the block, driving nothing. Every standard-cell site lies within 22.0 um of
 a spare of each kind. Their plan is given in the Ishigaki-CAB Floorplan and
 Power Grid document, section 8.
 
+Release 1.2.1 uses nine of them for CONTROL.COPY_OFF: a SDFHx1 of cluster
+18 as the register, four NOR2, three NAND2 and the buffer of cluster 18
+(Ishigaki-CAB Release 1.2.1 COPY_OFF ECO Note). The other 741 stay tied as
+above, and each kind still lies within 22.0 um of every site (run R14).
+
 3. Power
 ========
 
@@ -307,6 +312,14 @@ table in run R08. Each scan flip-flop
 passes its output on from QN, so a chain with an odd number of flip-flops
 inverts. Only shift is a timed test mode of the constraints.
 
+The COPY_OFF register of release 1.2.1 is a spare flip-flop on no chain.
+Scan can neither set nor observe it, so pattern generation must take it as
+an unknown source. About 30 stuck-at fault sites on 9 cells are then
+untested by scan: the register's pins, the two NOR2 that feed it, and the
+buffer and two gate inputs that it drives (Ishigaki-CAB Release 1.2.1
+COPY_OFF ECO Note, section 6). The chains, their lengths and their
+inversion are those of the table.
+
 7.2 Memory BIST
 ---------------
 
@@ -339,6 +352,7 @@ File                                  Content
                                       clock tree
 ``ishigaki_cab_pins.csv``             pin order, one row a pin
 ``bist.rst``                          the Memory BIST Programming Note
+``eco.rst``                           the Release 1.2.1 COPY_OFF ECO Note
 ====================================  ==============================================
 
 The pin order document, Ishigaki-CAB: Pin Order, is written by
