@@ -11,7 +11,10 @@ synthesized netlist at synthesis and of the final layout in a sign-off
 run. Run R09 was built from the working tree on commit ecdf33c with an
 earlier clock tree step, which its record describes. Run R12 was built
 three times in the working tree; the row gives its last build, which is
-the flow of commit 488e335, and its record gives the two before. A dash means the
+the flow of commit 488e335, and its record gives the two before. Runs R14
+and later are the metal-only ECO of release 1.2.1 on the layout of run R13,
+so their placed cells are R13's, and the ECO's routing is incremental and
+has no overflow figure. A dash means the
 stage did not produce the figure or it was not
 recorded.
 
@@ -31,4 +34,5 @@ R10  18401d9  48         route      +9.8      0         +4.9 FF     3         0 
 R11  53d2d71  48         release    +10.0 so  0         +4.3 FF so  3         0    82,141 placed   13,898 so      ``r11_release_gated.rst``
 R12  488e335  48         route      +5.4      0         +4.5 FF     1         0    82,891 placed   -              ``r12_spares_first.rst``
 R13  488e335  48         release    +9.9 so   0         +5.1 FF so  1         0    82,891 placed   13,884 so      ``r13_release_spares.rst``
+R14  8c02446  48         ECO        +10.2 so  0         +5.2 FF so  -         0    82,891 placed   -              ``r14_eco_copy_off.rst``
 ===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================
