@@ -319,15 +319,19 @@ at 1                                               BIST_INJECT read 0; no run st
                                                    a read and a partial write complete
 APB reset during a run                 ``bist``    ``presetn`` for 40 ns in the first run,
                                                    which keeps 3,597 cycles
+COPY_OFF through a run, CONTROL        copy_off    a run started with COPY_OFF set passes
+written during it (3.1, 6)                         every macro; CONTROL reads 0x2, is
+                                                   cleared and set again during the run,
+                                                   reads 0x2 after it, and a read that
+                                                   meets a held write then waits for
+                                                   RdCurr
 =====================================  ==========  =========================================
 
 Some statements rest on the RTL alone, without a run that shows them:
 BIST_CYCLES stopping at 65,535 (the testbench's watchdog ends any run that
 waits that long), the exclusion of the functional side while
 ``test_mbist_en`` is 1, and the assignment of each bit to its instance,
-which the testbench cannot see since it drives only the ports. The
-statements on CONTROL.COPY_OFF in sections 3.1 and 6 are taken from the
-RTL, and no run in the table checks them. The injection walk shows that
+which the testbench cannot see since it drives only the ports. The injection walk shows that
 each BIST_INJECT.MACRO value sets its own bit of BIST_RESULT and no other.
 The memory model of the testbench has no faults, so the runs show that a
 fault-free macro passes every element, not which faults the algorithm
