@@ -189,3 +189,47 @@ From a clean clone of the repository, with the full history so that commit
 checksum (``3e5086b6112188b53e5548669cd1d629``). The final GDS is written
 with its time stamps set to 1 January 1970, so two builds are equal byte
 for byte.
+
+8. Views
+========
+
+The hand-off views of release 1.2.1 were compared with those of release
+1.2, written from the rebuilt base in its own tree (``make base_views``),
+by ``scripts/compare_views.sh`` (run R14). The table gives each view and
+how it differs.
+
+==============================  ==========================================
+View                            Against release 1.2
+==============================  ==========================================
+LEF abstract                    identical
+pin order                       identical
+netlist                         the eight new nets, and the pins of the
+                                nine spares, the AO32 ``_119317_`` and the
+                                inverter ``remap11057`` rewired
+SPEF, SS, TT and FF             the 23 rewired nets, and the numbering of
+                                the nets that follows them
+Liberty, SS, TT and FF          the same arcs; values move by about 0.1 ps
+                                (clock to ``apb_prdata[31]`` at SS 237.44
+                                against 237.51 ps), and a few tables gain a
+                                load point, since the smallest load of
+                                their template moved from 0.4627 to
+                                0.4628 fF
+GDS                             the routing layers of section 4; the time
+                                stamps are fixed in 1.2.1 and not in 1.2
+SDC, func, bist and shift       the reference register of the port
+                                budgets only (below)
+BIST note                       the COPY_OFF field and sequence
+ECO note                        this note, new in 1.2.1
+==============================  ==========================================
+
+The SDC files do not meet the release's bar of being equal to release
+1.2's. Every command and value is the same, but each port budget names
+another register as its reference
+(``u_read_order.u_beats.place_data[0][151]$_DFFE_PP_/CLK`` in place of
+``u_tracker.gen_entry[3].u_entry.line[42]$_DFF_P_/CLK``). The constraints
+take the register nearest the mean clock arrival of the built tree. The
+ECO adds one sink to the tree and a wire beside it, and the mean moved by
+0.07 ps on the sign-off command's timer (314.600 to 314.668 ps at SS).
+Two registers lie about 0.5 ps either side of the mean, so the nearest one
+changed. A tile that timed against release 1.2's SDC sees budgets that
+move by about 1.1 ps, the gap between the two registers' arrivals.

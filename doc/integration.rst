@@ -19,8 +19,11 @@ outline, the pins, the supply grid and the scan chains are the same in run
 R13, the release run of release 1.2, whose final DEF the pin order check
 compares with the Pin Order document. The static drop, the power, the clock
 arrival, the reset recovery and the hold margin are given for run R13, and
-each figure names its run. Figures that rest on the register file's
-typical-only view are estimates and are marked so.
+each figure names its run. Release 1.2.1 (run R15) is release 1.2's layout
+with a metal-only ECO; its static drop and power equal run R13's to the
+figures given, and its setup and hold are given in the Release 1.2.1
+COPY_OFF ECO Note. Figures that rest on the register file's typical-only
+view are estimates and are marked so.
 
 2. Placement
 ============
@@ -262,18 +265,19 @@ timing therefore adds its own driver and load.
 ==============
 
 The block meets hold with a minimum input and output delay of 0 at its mean
-clock arrival. The table gives the worst hold slack of run R13 (release
-1.2) in the sign-off command's timing, by kind of path, as ``make
+clock arrival. The table gives the worst hold slack of run R15 (release
+1.2.1) in the sign-off command's timing, by kind of path, as ``make
 integration_timing`` prints it. Register to register, register to output
-port and register-file input are those of func.
+port and register-file input are those of func. Against run R13 (release
+1.2) the figures moved by 2.0 ps at most.
 
 ==============================  ==========  ==========  ==========
-Path (R13)                      SS          TT          FF
+Path (R15)                      SS          TT          FF
 ==============================  ==========  ==========  ==========
-input port to register, func    +21.9 ps    +12.9 ps    +5.1 ps
-input port to register, shift   +22.8 ps    +14.1 ps    +5.9 ps
+input port to register, func    +22.2 ps    +14.9 ps    +5.2 ps
+input port to register, shift   +21.0 ps    +14.1 ps    +5.9 ps
 register to register            +15.9 ps    +14.9 ps    +10.3 ps
-register to output port         +87.6 ps    +60.3 ps    +42.3 ps
+register to output port         +87.3 ps    +58.3 ps    +42.1 ps
 register-file input             +83.7 ps    +40.3 ps    +14.9 ps
 ==============================  ==========  ==========  ==========
 

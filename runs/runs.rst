@@ -35,4 +35,5 @@ R11  53d2d71  48         release    +10.0 so  0         +4.3 FF so  3         0 
 R12  488e335  48         route      +5.4      0         +4.5 FF     1         0    82,891 placed   -              ``r12_spares_first.rst``
 R13  488e335  48         release    +9.9 so   0         +5.1 FF so  1         0    82,891 placed   13,884 so      ``r13_release_spares.rst``
 R14  8c02446  48         ECO        +10.2 so  0         +5.2 FF so  -         0    82,891 placed   -              ``r14_eco_copy_off.rst``
+R15  5fc8ea3  48         release    +10.2 so  0         +5.2 FF so  -         0    82,891 placed   13,884 so      ``r15_release_copy_off.rst``
 ===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================

@@ -9,11 +9,11 @@ ishigaki_cab,core_area_um2,33312.4
 ishigaki_cab,die_area_um2,34154.5
 ishigaki_cab,excepted_endpoints,282
 ishigaki_cab,exceptions,23
-ishigaki_cab,hold_slack_ns,0.005069
+ishigaki_cab,hold_slack_ns,0.00522
 ishigaki_cab,max_delays_ns,0.833
 ishigaki_cab,period_ns,0.833
-ishigaki_cab,power_mw,126.514
-ishigaki_cab,setup_slack_ns,0.009876
-ishigaki_cab,synth_cells,74414
-ishigaki_cab,timed_endpoints,137484
-ishigaki_cab,wire_length_um,767368
+ishigaki_cab,power_mw,126.518
+ishigaki_cab,setup_slack_ns,0.010154
+ishigaki_cab,synth_cells,74305
+ishigaki_cab,timed_endpoints,137493
+ishigaki_cab,wire_length_um,767694
