@@ -30,7 +30,15 @@ and the frozen layout:
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS ishigaki_cab: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The release run on the same layout had not ended when this record was written.
+The release run on the same layout took 1 h 52 min at five jobs, beside
+the other, and judged the record against release 1.2's figures in
+``runs/signoff.csv`` of the commit:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 272 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ishigaki_cab: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The table gives the main figures against release 1.2 (run R13).
 
@@ -100,6 +108,12 @@ the clone and of the working tree differ only in their time stamps:
 .. code-block:: text
 
    gds_diff: 13746968 records, 282 differ (BGNLIB 1, BGNSTR 281); time stamps only
+
+The views of this run equal those of run R14 file by file
+(``scripts/compare_views.sh``), and against release 1.2's views they
+differ as run R14 gives (section 6): LEF and pin order identical, the SDC
+files in the reference register only. The ECO note is a view of 1.2.1
+alone.
 
 4. Left Open
 ============
