@@ -27,48 +27,7 @@ proc picoseconds {value {sign +}} {
 # ------------------------------------------------------------------------------
 # Inputs of the sign-off command
 # ------------------------------------------------------------------------------
-# As in integration_timing.tcl: the run folder's amended libraries, its final
-# netlist, one corner's SPEF and the mode's effective SDC.
-set corner_libraries {
-  SS {SLOW_LIB_FILES}
-  TT {TC_NLDM_LIB_FILES ADDITIONAL_LIBS}
-  FF {FAST_LIB_FILES}
-}
-if {![dict exists $corner_libraries $corner]} {
-  fail "no libraries for corner $corner"
-}
-set libraries {}
-foreach variable [dict get $corner_libraries $corner] {
-  foreach library $::env($variable) {
-    set copy [file join $run liberty [string trimleft $library /]]
-    lappend libraries [expr {[file exists $copy] ? $copy : $library}]
-  }
-}
-
-set lefs    [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-set netlist $run/layout/final.v
-set spef    $run/parasitics/$corner.spef
-set sdc     $run/timing/$mode/$corner/effective.sdc
-foreach file [concat $lefs $libraries [list $netlist $spef $sdc]] {
-  if {![file readable $file]} {
-    fail "$file not found"
-  }
-}
-
-foreach lef $lefs {
-  read_lef $lef
-}
-foreach library $libraries {
-  read_liberty $library
-}
-read_verilog $netlist
-link_design $design
-set_cmd_units -time ns -capacitance fF
-read_sdc $sdc
-read_spef $spef
-set_operating_conditions -analysis_type on_chip_variation
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
+source scripts/read_signoff_run.tcl
 
 # Arrivals are read as properties below, which needs the timing graph built
 # first; the worst slack builds it.
