@@ -30,8 +30,10 @@ fail() {
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
-# design.json gives the order; CAB_RTL may name another folder of the same files.
-sources=$(jq -r '.files[]' design.json | sed "s#^rtl/#$rtl/#" | tr '\n' ' ')
+# The block's design description gives the order; CAB_RTL may name another
+# folder of the same files.
+design=${CAB_DESIGN:-design.json}
+sources=$(jq -r '.files[]' "$design" | sed "s#^rtl/#$rtl/#" | tr '\n' ' ')
 for file in $sources; do
   [ -f "$file" ] || fail "no source $file"
 done
@@ -65,7 +67,9 @@ for library in $SLOW_LIB_FILES; do
   libraries+=" --lib $library"
 done
 
-gatesyn ref --top "$DESIGN_NAME" $libraries -G "ENTRIES=$entries" --threads "$threads" \
+parameters=""
+[ -n "$entries" ] && parameters="-G ENTRIES=$entries"
+gatesyn ref --top "$DESIGN_NAME" $libraries $parameters --threads "$threads" \
   --remove-port test_scan_out --findings "$work/in/reference.findings" \
   -o "$work/in/reference.v" $sources > "$work/reference.log" 2>&1 \
   || { tail -20 "$work/reference.log"; fail "reference failed"; }

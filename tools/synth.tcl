@@ -45,7 +45,12 @@ set_memory_limit 65536
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
-read_rtl -top $::env(DESIGN_NAME) -include rtl -parameter ENTRIES=$::env(CAB_ENTRIES) {*}$::env(VERILOG_FILES)
+# A top that sets its own entry count gets no ENTRIES parameter.
+set parameters {}
+if {$::env(CAB_ENTRIES) ne ""} {
+  lappend parameters -parameter ENTRIES=$::env(CAB_ENTRIES)
+}
+read_rtl -top $::env(DESIGN_NAME) -include rtl {*}$parameters {*}$::env(VERILOG_FILES)
 link_design $::env(DESIGN_NAME)
 
 read_sdc -read_dir constraints -read_dir /opt/signoff $::env(SDC_FILE)
