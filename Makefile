@@ -18,28 +18,53 @@ export FLOW_HOME
 # .sum file holds their checksums and is rewritten only when they differ, so a
 # touched file that did not change starts nothing.
 
-BUILD   := build/flow
-RESULTS := $(BUILD)/results/asap7/ishigaki_cab/base
-REPORTS := $(BUILD)/reports/asap7/ishigaki_cab/base
-LOGS    := $(BUILD)/logs/asap7/ishigaki_cab/base
-OBJECTS := $(BUILD)/objects/asap7/ishigaki_cab/base
-STAMPS  := $(BUILD)/stamps
+# Two blocks are built from one RTL: ishigaki_cab (48 tracker entries,
+# release 1.2.1) and the full-rate derivative ishigaki_cab_e112, whose top in
+# rtl/e112 sets 112 entries. BLOCK picks one; the e112_ targets below run any
+# target for the derivative.
+BLOCK ?= ishigaki_cab
+
+ifeq ($(BLOCK),ishigaki_cab)
+BUILD         := build/flow
+DESIGN_CONFIG := flow/config.mk
+DESIGN_JSON   := design.json
+SIGNOFF_CONFIG := signoff/ishigaki_cab.toml
+BLOCK_RTL     :=
 
 # Tracker entries, given to synthesis as the top's parameter; by default the
 # package's own value.
 ENTRIES ?= $(shell sed -n 's/^ *localparam int ENTRIES *= *\([0-9]*\);.*/\1/p' rtl/cab_pkg.sv)
+else ifeq ($(BLOCK),ishigaki_cab_e112)
+BUILD         := build/e112
+DESIGN_CONFIG := flow/e112/config.mk
+DESIGN_JSON   := design_e112.json
+SIGNOFF_CONFIG := signoff/ishigaki_cab_e112.toml
+BLOCK_RTL     := $(sort $(wildcard rtl/e112/*.sv))
+
+# The derivative's top sets its own entry count.
+ENTRIES       :=
+LAYOUT_FROM   := rtl
+else
+$(error BLOCK must be ishigaki_cab or ishigaki_cab_e112)
+endif
+
+RESULTS := $(BUILD)/results/asap7/$(BLOCK)/base
+REPORTS := $(BUILD)/reports/asap7/$(BLOCK)/base
+LOGS    := $(BUILD)/logs/asap7/$(BLOCK)/base
+OBJECTS := $(BUILD)/objects/asap7/$(BLOCK)/base
+STAMPS  := $(BUILD)/stamps
 
 # The netlist comes from our own synthesis step, so the flow is told to take
 # it as made.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
+         DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) \
          -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 include tools/tools.mk
 
-RTL         := $(sort $(wildcard rtl/*.sv))
+RTL         := $(sort $(wildcard rtl/*.sv)) $(BLOCK_RTL)
 CONSTRAINTS := $(sort $(wildcard constraints/*))
-FLOW_SETUP  := flow/config.mk tools/tools.mk
+FLOW_SETUP  := $(sort flow/config.mk $(DESIGN_CONFIG)) tools/tools.mk
 
 INPUTS_synth     := $(RTL) $(CONSTRAINTS) tools/synth.tcl $(FLOW_SETUP)
 INPUTS_floorplan := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(FLOW_SETUP) \
@@ -294,7 +319,7 @@ eco_timing:
 # GDS, LEF, netlist, the effective SDC of each mode, a Liberty model and SPEF of
 # each corner and the pin order, from the final layout, into build/views.
 # Every timing model and every mode's SDC is written in a session of its own.
-VIEWS        := build/views
+VIEWS        := $(if $(filter ishigaki_cab,$(BLOCK)),build/views,$(BUILD)/views)
 VIEW_CORNERS := SS TT FF
 VIEW_LIBS_SS  = $$SLOW_LIB_FILES
 VIEW_LIBS_TT  = $$TC_NLDM_LIB_FILES $$TC_NLDM_DFF_LIB_FILE $$ADDITIONAL_LIBS
@@ -311,9 +336,9 @@ views: $(FINAL_STAMP)
 	. $(OBJECTS)/vars.sh && CAB_VIEW=timing CAB_CORNER=SS CAB_LIBS="$(VIEW_LIBS_SS)" $(VIEW_RUN) > $(LOGS)/7_views_SS.log 2>&1
 	. $(OBJECTS)/vars.sh && CAB_VIEW=timing CAB_CORNER=TT CAB_LIBS="$(VIEW_LIBS_TT)" $(VIEW_RUN) > $(LOGS)/7_views_TT.log 2>&1
 	. $(OBJECTS)/vars.sh && CAB_VIEW=timing CAB_CORNER=FF CAB_LIBS="$(VIEW_LIBS_FF)" $(VIEW_RUN) > $(LOGS)/7_views_FF.log 2>&1
-	cp $(RESULTS)/6_final.gds $(VIEWS)/ishigaki_cab.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/ishigaki_cab.v
-	cp doc/bist.rst doc/eco.rst $(VIEWS)/
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(BLOCK).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(BLOCK).v
+	cp doc/bist.rst $(if $(filter eco,$(LAYOUT_FROM)),doc/eco.rst) $(VIEWS)/
 	@ls -l $(VIEWS) $(VIEWS)/sdc
 
 # The RTL, bench and model changes of release 1.2.1 stand as one patch on
@@ -371,8 +396,13 @@ check_pins: $(RESULTS)/6_final.def
 # ==============================================================================
 # Help
 # ==============================================================================
+# Any target for the derivative: make e112_gds, make e112_targets and so on.
+e112_%:
+	@$(MAKE) --no-print-directory BLOCK=ishigaki_cab_e112 $*
+
 .PHONY: help FORCE
 help:
+	@echo "Targets build ishigaki_cab; e112_TARGET builds the same target for ishigaki_cab_e112."
 	@echo "synth                                 synthesis of the RTL"
 	@echo "gds                                   release 1.2.1: the base rebuilt, then the COPY_OFF ECO"
 	@echo "floorplan place cts route gds         with LAYOUT_FROM=rtl, the layout flow on the RTL"
