@@ -109,6 +109,13 @@ the clone and of the working tree differ only in their time stamps:
 
    gds_diff: 13746968 records, 282 differ (BGNLIB 1, BGNSTR 281); time stamps only
 
+Every later build of release 1.2.1 is held to these two checksums
+(``make release_check``, in CI):
+
+   final DEF MD5 ``07a514ae611e3d35d8d55d8a2b1ce6af``
+
+   final GDS MD5 ``32838fde6c7a131bc0606de576300667``
+
 The views of this run equal those of run R14 file by file
 (``scripts/compare_views.sh``), and against release 1.2's views they
 differ as run R14 gives (section 6): LEF and pin order identical, the SDC
