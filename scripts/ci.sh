@@ -5,8 +5,6 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-config=signoff/ishigaki_cab.toml
-placed=build/flow/results/asap7/ishigaki_cab/base/3_place.def
 passed=0
 failed=0
 failures=()
@@ -26,15 +24,23 @@ step() {
   fi
 }
 
+# ------------------------------------------------------------------------------
+# ishigaki_cab, release 1.2.1
+# ------------------------------------------------------------------------------
+config=signoff/ishigaki_cab.toml
+placed=build/flow/results/asap7/ishigaki_cab/base/3_place.def
+
 # Function checks on the RTL
 step function signoff run "$config" --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step xcheck make xcheck
 step clock_gate make clock_gate_check
 step copy_off make copy_off_check
 
-# Release 1.2.1: release 1.2 rebuilt from its commit and checked against
-# its final DEF's checksum, then the COPY_OFF ECO on it, to the GDS
+# Release 1.2 rebuilt from its commit and checked against its final DEF's
+# checksum, then the COPY_OFF ECO on it, to the GDS, which must be release
+# 1.2.1's byte for byte
 step layout make gds
+step release make release_check
 
 # Checks on the layout
 if [ -f "$placed" ]; then
@@ -50,6 +56,28 @@ step scan make scan_sim
 step equiv make equiv
 step gds_layers make gds_layers
 step eco_patch make eco_patch_check
+
+# ------------------------------------------------------------------------------
+# ishigaki_cab_e112, the full-rate derivative
+# ------------------------------------------------------------------------------
+config=signoff/ishigaki_cab_e112.toml
+placed=build/e112/results/asap7/ishigaki_cab_e112/base/3_place.def
+
+step e112_function signoff run "$config" --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_e112_function
+
+# The whole flow from the RTL, to the GDS
+step e112_layout make e112_gds
+
+if [ -f "$placed" ]; then
+  step e112_early signoff run "$config" --early "$placed" -j 8 --out build/signoff/ci_e112_early
+  step e112_floorplan make e112_targets
+else
+  failed=$((failed + 2))
+  failures+=("e112_early (no placed DEF)" "e112_floorplan (no placed DEF)")
+fi
+step e112_route make e112_check_route
+step e112_scan make e112_scan_sim
+step e112_equiv make e112_equiv
 
 echo
 echo "ci: failed steps: ${failures[*]:-none}"
