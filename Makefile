@@ -457,11 +457,12 @@ help:
 ci:
 	scripts/ci.sh
 
-# The whole sign-off, outside CI: layout, hand-off views, the sign-off command
-# on the whole design, and the project's own checks. RECORD=1 writes the run's
-# figures to runs/signoff.csv.
+# The whole sign-off of one block, outside CI: layout, hand-off views, the
+# sign-off command on the whole design, and the project's own checks
+# (make e112_signoff for the derivative). RECORD=1 writes the run's figures
+# to runs/signoff.csv.
 signoff:
-	scripts/signoff.sh
+	BLOCK=$(BLOCK) scripts/signoff.sh
 
 # The protocol models run outside CI.
 model:
@@ -470,12 +471,13 @@ model:
 # ------------------------------------------------------------------------------
 # Reset and scan checks
 # ------------------------------------------------------------------------------
-CHECKS := build/checks
+CHECKS := $(if $(filter ishigaki_cab,$(BLOCK)),build/checks,$(BUILD)/checks)
 
 # XCHECK_RTL names another RTL folder to check in place of rtl/.
 XCHECK_RTL   ?= rtl
 XCHECK_FILES := $(wildcard $(XCHECK_RTL)/*_pkg.sv) \
                 $(filter-out %_pkg.sv,$(sort $(wildcard $(XCHECK_RTL)/*.sv))) \
+                $(patsubst rtl/%,$(XCHECK_RTL)/%,$(BLOCK_RTL)) \
                 model/fakeregfile_128x64.sv tests/xcheck/reset_xcheck_tb.sv
 
 # The scan check reads the final database that the last flow run left, and
@@ -489,7 +491,8 @@ SCAN_NETLIST ?=
 .PHONY: xcheck scan_sim
 xcheck:
 	@mkdir -p $(CHECKS)
-	timeout 300 $(SIMULATE) $(XCHECK_FILES) > $(CHECKS)/xcheck.log 2>&1 || { tail -30 $(CHECKS)/xcheck.log; exit 1; }
+	timeout 300 $(SIMULATE) $(SIMULATE_DEFINE)CAB_DUT=$(BLOCK) $(XCHECK_FILES) > $(CHECKS)/xcheck.log 2>&1 \
+	  || { tail -30 $(CHECKS)/xcheck.log; exit 1; }
 	@grep '^XCHECK' $(CHECKS)/xcheck.log
 	@grep -q '^XCHECK PASS$$' $(CHECKS)/xcheck.log
 
@@ -528,6 +531,7 @@ scan_sim:
 # spare flop that holds it.
 EQUIV_RENAME ?= $(if $(filter eco,$(LAYOUT_FROM)),spare_c18_sdff_0=u_regs.copy_off$$_SDFFE_PP0P_)
 include tools/equiv.mk
+include tools/sim.mk
 
 .PHONY: equiv
 equiv:

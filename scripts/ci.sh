@@ -64,6 +64,7 @@ config=signoff/ishigaki_cab_e112.toml
 placed=build/e112/results/asap7/ishigaki_cab_e112/base/3_place.def
 
 step e112_function signoff run "$config" --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_e112_function
+step e112_xcheck make e112_xcheck
 
 # The whole flow from the RTL, to the GDS
 step e112_layout make e112_gds

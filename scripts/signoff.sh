@@ -1,17 +1,19 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# signoff.sh : the whole sign-off of the block, outside CI
+# signoff.sh : the whole sign-off of one block, outside CI
 # ==============================================================================
-# Rebuilds the layout to GDS from the committed files: release 1.2 from its
-# commit, then the COPY_OFF ECO on it (each stage runs again where its
-# inputs' content changed; from a clean checkout, all of them). Then it
-# writes the hand-off views, runs the sign-off command on the whole design in
-# every mode and corner, and runs the project's own checks.
+# Rebuilds the layout to GDS from the committed files (each stage runs again
+# where its inputs' content changed; from a clean checkout, all of them):
+# for ishigaki_cab, release 1.2 from its commit and then the COPY_OFF ECO on
+# it; for ishigaki_cab_e112 (BLOCK=ishigaki_cab_e112), the whole flow from the
+# RTL. Then it writes the hand-off views, runs the sign-off command on the
+# whole design in every mode and corner, and runs the project's own checks.
 # With RECORD=1 the sign-off run writes its figures to runs/signoff.csv.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-config=signoff/ishigaki_cab.toml
+block=${BLOCK:-ishigaki_cab}
+config=signoff/$block.toml
 jobs=${SIGNOFF_JOBS:-4}
 record=()
 [ "${RECORD:-0}" = 1 ] && record=(--record)
@@ -34,21 +36,34 @@ step() {
   fi
 }
 
-step layout make gds
-step views make views
-# The whole run takes about 36 GB at four jobs; it runs alone.
-step command signoff run "$config" -j "$jobs" --out build/signoff/ishigaki_cab "${record[@]}"
-step floorplan make targets
-step route make check_route
-step pins make check_pins
-step scan make scan_sim
-step xcheck make xcheck
-step clock_gate make clock_gate_check
-step copy_off make copy_off_check
-step equiv make equiv
-step gds_layers make gds_layers
-step eco_patch make eco_patch_check
-step eco_timing make eco_timing
+if [ "$block" = ishigaki_cab_e112 ]; then
+  step layout make e112_gds
+  step views make e112_views
+  # The whole run of the derivative takes about five hours; it runs alone.
+  step command signoff run "$config" -j "$jobs" --out build/signoff/$block "${record[@]}"
+  step floorplan make e112_targets
+  step route make e112_check_route
+  step scan make e112_scan_sim
+  step xcheck make e112_xcheck
+  step equiv make e112_equiv
+else
+  step layout make gds
+  step views make views
+  # The whole run takes about 36 GB at four jobs; it runs alone.
+  step command signoff run "$config" -j "$jobs" --out build/signoff/$block "${record[@]}"
+  step floorplan make targets
+  step route make check_route
+  step pins make check_pins
+  step scan make scan_sim
+  step xcheck make xcheck
+  step clock_gate make clock_gate_check
+  step copy_off make copy_off_check
+  step equiv make equiv
+  step release make release_check
+  step gds_layers make gds_layers
+  step eco_patch make eco_patch_check
+  step eco_timing make eco_timing
+fi
 
 echo
 echo "signoff: failed steps: ${failures[*]:-none}"
