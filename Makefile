@@ -231,6 +231,20 @@ ROUTED_DB    := $(RESULTS)/6_final.odb
 endif
 
 # ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+# The scan netlist's cells and the macros at 62% on a 2:1 die, rounded up to
+# whole rows and sites, from the synthesized netlist by the floorplan's own
+# outline step.
+.PHONY: outline
+outline: $(STAMPS)/synth.done
+	@mkdir -p $(CHECKS)
+	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
+	. $(OBJECTS)/vars.sh && CAB_NETLIST=$(RESULTS)/1_2_yosys.v $(LAYOUT) scripts/outline_report.tcl \
+	  > $(CHECKS)/outline.log 2>&1 || { tail -20 $(CHECKS)/outline.log; exit 1; }
+	@grep 'FLW-0*90[12]\|^OUTLINE' $(CHECKS)/outline.log
+
+# ------------------------------------------------------------------------------
 # Picture, floorplan targets and route check
 # ------------------------------------------------------------------------------
 # The picture shows the final layout, with the spares and nets of the ECO in
@@ -425,6 +439,7 @@ help:
 	@echo "synth                                 synthesis of the RTL"
 	@echo "gds                                   release 1.2.1: the base rebuilt, then the COPY_OFF ECO"
 	@echo "floorplan place cts route gds         with LAYOUT_FROM=rtl, the layout flow on the RTL"
+	@echo "outline                               outline of the synthesized netlist by the RTL freeze rule"
 	@echo "picture                               PNG of the latest layout"
 	@echo "targets                               floorplan targets of the placed design, spares of the final one"
 	@echo "eco                                   with LAYOUT_FROM=rtl, hold ECO on the routed database"
