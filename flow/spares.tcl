@@ -31,16 +31,22 @@ set kinds {
 # ------------------------------------------------------------------------------
 # Columns over the channels of both macro rows in every band, a middle row
 # between them over the front end, the register block and the BIST control,
-# and a row through the tracker's gap in the south macro row.
-set columns  {14.5 43.5 72.5 101.5 130.5 159.5 188.5 217.5 246.5}
-set offsets  {10.5 29.0 58.0 87.0 116.0 145.0 174.0 203.0 232.0}
-set tracker  {79.0 100.0 121.0 142.0 163.0}
+# and a row through the tracker's gap in the south macro row, for the
+# outline of ishigaki_cab. A block with another outline names its own plan
+# in CAB_SPARE_SITES, a script that sets targets.
+if {[info exists ::env(CAB_SPARE_SITES)] && $::env(CAB_SPARE_SITES) ne ""} {
+  source $::env(CAB_SPARE_SITES)
+} else {
+  set columns  {14.5 43.5 72.5 101.5 130.5 159.5 188.5 217.5 246.5}
+  set offsets  {10.5 29.0 58.0 87.0 116.0 145.0 174.0 203.0 232.0}
+  set tracker  {79.0 100.0 121.0 142.0 163.0}
 
-set targets {}
-foreach {y xs} [list 121.0 $columns 79.0 $columns 66.0 $offsets 52.0 $columns \
-                     31.0 $tracker 10.0 $columns] {
-  foreach x $xs {
-    lappend targets [list $x $y]
+  set targets {}
+  foreach {y xs} [list 121.0 $columns 79.0 $columns 66.0 $offsets 52.0 $columns \
+                       31.0 $tracker 10.0 $columns] {
+    foreach x $xs {
+      lappend targets [list $x $y]
+    }
   }
 }
 
