@@ -265,6 +265,83 @@ dict for {net gates} $groups {
 }
 
 # ------------------------------------------------------------------------------
+# Leaf buffers by sink count
+# ------------------------------------------------------------------------------
+# Where CAB_CLOCK_LEAF_SINKS and CAB_CLOCK_LEAF_SPAN are set, a tree buffer
+# whose clock pins are more than that many, or spread over more than that
+# span (um, width plus height), is split. Its pins are halved along the
+# longer side of their spread until every group is within both, and every
+# group but the first takes a copy of the buffer on the same input net, set
+# down at the group's centre. A copy stands at the same depth as the buffer,
+# so no stage is added. The tree of release 1.2 drove the 64 read-data
+# registers of a ROB macro from one BUFx16f in the north band, 51.3 ps at TT
+# (run R13).
+proc spread_of {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+       [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_by_location {points limit span} {
+  lassign [spread_of $points] width height
+  if {[llength $points] <= $limit && $width + $height <= $span || [llength $points] < 2} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+         [split_by_location [lrange $sorted $half end] $limit $span]
+}
+
+if {[info exists ::env(CAB_CLOCK_LEAF_SINKS)] && $::env(CAB_CLOCK_LEAF_SINKS) ne ""} {
+  set limit $::env(CAB_CLOCK_LEAF_SINKS)
+  set span  [expr {round($::env(CAB_CLOCK_LEAF_SPAN) * $dbu)}]
+
+  # Tree buffers and the clock pins that each drives, at their cells' centres
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set clock [clock_pin_of $inst]
+    if {$clock eq "" || [$clock getNet] eq "NULL"} continue
+    set driver [driver_of [$clock getNet]]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {[lsearch -exact $::clock_trunk $driver] >= 0} continue
+    dict lappend leaves $driver [list {*}[pin_centre $clock] $clock]
+  }
+
+  set split 0
+  set copies 0
+  dict for {driver points} $leaves {
+    set groups [split_by_location $points $limit $span]
+    if {[llength $groups] < 2} continue
+    set input [[$driver findITerm A] getNet]
+    foreach group [lrange $groups 1 end] {
+      set copy [odb::dbInst_create $block [$driver getMaster] "clock_leaf_copy_$copies"]
+      set net  [odb::dbNet_create $block "clock_leaf_net_$copies"]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        lassign $point x y pin
+        $pin disconnect
+        $pin connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr split
+  }
+  global_connect
+  utl::info FLW 957 [format "clock tree: %d of %d leaf buffers split at %d pins or %.0f um, %d copies" \
+                       $split [dict size $leaves] $limit [expr {double($span) / $dbu}] $copies]
+}
+
+# ------------------------------------------------------------------------------
 # Spare flops
 # ------------------------------------------------------------------------------
 # The tree builder stops on a dont_touch flop, so the spare flops join the
