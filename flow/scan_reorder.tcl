@@ -21,7 +21,7 @@ proc driver_of_net {net} {
   return ""
 }
 
-# The flop whose SI the net reaches, through buffers only, or "".
+# The flop whose SI the net reaches, through buffers and inverters only, or "".
 proc next_flop {net} {
   set pending [list $net]
   while {[llength $pending]} {
@@ -32,7 +32,7 @@ proc next_flop {net} {
       if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
         return $inst
       }
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
@@ -107,13 +107,13 @@ foreach port [$block getBTerms] {
   incr chains
 }
 
-# Buffers that fed only scan inputs may now drive nothing.
+# Buffers and inverters that fed only scan inputs may now drive nothing.
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
       odb::dbInst_destroy $inst

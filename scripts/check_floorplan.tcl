@@ -140,7 +140,7 @@ set count  0
 set sum_x  0.0
 set sum_y  0.0
 foreach inst [$block getInsts] {
-  if {![regexp {^\\?u_tracker\W} [$inst getName]]} continue
+  if {![regexp {^\\?(u_bridge\.)?u_tracker\W} [$inst getName]]} continue
   set box [$inst getBBox]
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -157,9 +157,7 @@ verdict tracker [expr {$count > 0 && $centre_x >= $x0 && $centre_x <= $x1 && $ce
   [format "%d cells centred at %.0f, %.0f um, %.0f%% inside the %.0f x %.0f um south centre" \
      $count $centre_x $centre_y [expr {100.0 * $inside / max($count, 1)}] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 
-# ------------------------------------------------------------------------------
-# Pins: edges and lane slices
-# ------------------------------------------------------------------------------
+# First box of a port's pins, or ""
 proc pin_box {bterm} {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -169,6 +167,84 @@ proc pin_box {bterm} {
   return ""
 }
 
+# ------------------------------------------------------------------------------
+# Snoop input reach
+# ------------------------------------------------------------------------------
+# Each snoop search copy is loaded straight from the h2d_req_addr pins, so
+# the Manhattan distance from pin h2d_req_addr[b] to bit b of every copy is
+# held to CAB_SNOOP_REACH (um). A block whose settings give no budget gets
+# the figure reported only.
+set address_pins {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^h2d_req_addr\[(\d+)\]$} [$bterm getName] -> bit]} {
+    dict set address_pins $bit $bterm
+  }
+}
+set copies {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_bridge\.)?u_tracker\.snoop_search_line\[(\d+)\]} [string map {\\ ""} [$inst getName]] \
+         -> - index]} {
+    dict set copies $index $inst
+  }
+}
+
+set width [dict size $address_pins]
+set low_bit [expr {$width ? [tcl::mathfunc::min {*}[dict keys $address_pins]] : 0}]
+set groups [expr {$width ? [dict size $copies] / $width : 0}]
+set reach_problem ""
+if {$width == 0} {
+  set reach_problem "no h2d_req_addr pin"
+} elseif {$groups == 0 || [dict size $copies] != $groups * $width} {
+  set reach_problem "[dict size $copies] snoop search copy registers for $width address pins"
+}
+
+set worst -1.0
+set group_worst {}
+if {$reach_problem eq ""} {
+  for {set group 0} {$group < $groups} {incr group} {
+    set farthest 0.0
+    dict for {bit bterm} $address_pins {
+      set index [expr {$group * $width + $bit - $low_bit}]
+      if {![dict exists $copies $index]} {
+        set reach_problem "copy $group has no register for h2d_req_addr\[$bit\]"
+        break
+      }
+      set inst [dict get $copies $index]
+      set pin [pin_box $bterm]
+      set box [$inst getBBox]
+      if {$pin eq "" || ![$inst isPlaced]} {
+        set reach_problem "h2d_req_addr\[$bit\] or its copy $group register is not placed"
+        break
+      }
+      set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2) \
+                             + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_at [format "copy %d bit %d at %.1f, %.1f um" $group $bit \
+                        [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      }
+    }
+    if {$reach_problem ne ""} break
+    lappend group_worst [format %.1f $farthest]
+  }
+}
+
+set budget [expr {[info exists ::env(CAB_SNOOP_REACH)] ? $::env(CAB_SNOOP_REACH) : ""}]
+if {$reach_problem ne ""} {
+  verdict snoop_reach 0 $reach_problem
+} else {
+  set detail [format "worst %.1f um, %s; copies %s um" $worst $worst_at [join $group_worst ", "]]
+  if {$budget eq ""} {
+    puts [format "%-14s %-4s %s" snoop_reach info "$detail; no budget in this block's settings"]
+  } else {
+    verdict snoop_reach [expr {$worst <= $budget}] [format "%s, budget %.1f um" $detail $budget]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Pins: edges and lane slices
+# ------------------------------------------------------------------------------
 set misplaced {}
 set pin_count 0
 foreach bterm [$block getBTerms] {
@@ -258,9 +334,9 @@ verdict upper_layers [expr {$above == 0}] "$above shapes on M8 or M9"
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-# A chain is followed from its scan-in port through SI pins, lockup latches
-# and buffers to its scan-out port. Lengths lie within 5% of the longest.
-# Spare flops (spare_*) are on no chain.
+# A chain is followed from its scan-in port through SI pins, lockup latches,
+# buffers and inverters to its scan-out port. Lengths lie within 5% of the
+# longest. Spare flops (spare_*) are on no chain.
 proc chain_successor {net} {
   set found {}
   set pending [list $net]
@@ -275,7 +351,7 @@ proc chain_successor {net} {
         lappend found [list flop $inst]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list lockup $inst]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
