@@ -209,19 +209,28 @@ foreach corner $corners {
 # ------------------------------------------------------------------------------
 # Clock-pin slew
 # ------------------------------------------------------------------------------
-# The SDC sets no limit on clock-path slew, so the worst slew at a register's
-# clock pin in each mode and corner is reported, not judged; the sign-off
-# command's clocks check bounds it at the typical corner.
-# The registers' clock pins, and the macros' and clock gates' clock pins.
+# The SDC sets no limit on clock-path slew, so the worst slew at a clock pin
+# in each mode and corner is reported. At the typical corner it is judged
+# against the 60 ps that the sign-off command's clocks check allows on this
+# kit, over the registers' clock pins and over the macros' and clock gates'
+# clock pins.
 set clock_pins [all_registers -clock_pins]
 foreach pin [concat $macro_clocks [get_pins -of_objects $gates -filter "name == CLK"]] {
   if {[lsearch -exact $clock_pins $pin] < 0} {
     lappend clock_pins $pin
   }
 }
+set flop_clocks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeregfile_128x64"} {
+    dict set flop_clocks [get_full_name $pin] 1
+  }
+}
 foreach corner $corners {
   set worst 0.0
   set worst_pin ""
+  set worst_flop 0.0
+  set worst_flop_pin ""
   foreach pin $clock_pins {
     with_output_to_variable text { report_slews -corner $corner -digits 3 $pin }
     if {![regexp {\^\s*[-0-9.]+:([-0-9.]+)\s+v\s*[-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
@@ -233,10 +242,18 @@ foreach corner $corners {
       set worst $slew
       set worst_pin [get_full_name $pin]
     }
+    if {$slew > $worst_flop && [dict exists $flop_clocks [get_full_name $pin]]} {
+      set worst_flop $slew
+      set worst_flop_pin [get_full_name $pin]
+    }
   }
-  puts [format "%-8s %-34s %-7s %s" clock_slew $mode/$corner info \
-          [format "worst %.1f ps at %s of %d clock pins; the SDC sets no clock-path slew limit" \
-             $worst $worst_pin [llength $clock_pins]]]
+  set detail [format "worst %.1f ps at %s of %d clock pins; flip-flops %.1f ps at %s" \
+                $worst $worst_pin [llength $clock_pins] $worst_flop $worst_flop_pin]
+  if {$corner eq "typical"} {
+    verdict clock_slew $mode/$corner [expr {$worst_pin ne "" && $worst <= 60.0}] "$detail, limit 60 ps"
+  } else {
+    puts [format "%-8s %-34s %-7s %s" clock_slew $mode/$corner info "$detail; the SDC sets no clock-path slew limit"]
+  }
 }
 
 # ------------------------------------------------------------------------------

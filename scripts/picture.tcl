@@ -118,14 +118,16 @@ if {$macros == 0} {
 # ------------------------------------------------------------------------------
 # Tracker
 # ------------------------------------------------------------------------------
-select -type Inst -name "u_tracker.*" -highlight 6
+# A derivative's top holds the bridge as u_bridge, so its names carry that
+# prefix.
+select -type Inst -name "*u_tracker.*" -highlight 6
 
 # Label at the centre of its cells
 set sum_x 0.0
 set sum_y 0.0
 set count 0
 foreach inst [$block getInsts] {
-  if {[string match u_tracker.* [$inst getName]]} {
+  if {[regexp {^(u_bridge\.)?u_tracker\.} [$inst getName]]} {
     set box [$inst getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
@@ -137,6 +139,10 @@ if {$count > 0} {
                      [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
   add_label -position $position -anchor center -color white -size 14 TRACKER
 }
+
+# The snoop search copies, which the floorplan check holds to their reach
+# from the h2d_req_addr pins
+select -type Inst -name "*u_tracker.snoop_search_line*" -highlight 2
 
 # ------------------------------------------------------------------------------
 # Spare cells
