@@ -30,6 +30,7 @@ DESIGN_CONFIG := flow/config.mk
 DESIGN_JSON   := design.json
 SIGNOFF_CONFIG := signoff/ishigaki_cab.toml
 BLOCK_RTL     :=
+BLOCK_FLOW    :=
 
 # Tracker entries, given to synthesis as the top's parameter; by default the
 # package's own value.
@@ -40,6 +41,7 @@ DESIGN_CONFIG := flow/e112/config.mk
 DESIGN_JSON   := design_e112.json
 SIGNOFF_CONFIG := signoff/ishigaki_cab_e112.toml
 BLOCK_RTL     := $(sort $(wildcard rtl/e112/*.sv))
+BLOCK_FLOW    := $(sort $(wildcard flow/e112/*.tcl))
 
 # The derivative's top sets its own entry count.
 ENTRIES       :=
@@ -69,11 +71,12 @@ FLOW_SETUP  := $(sort flow/config.mk $(DESIGN_CONFIG)) tools/tools.mk
 INPUTS_synth     := $(RTL) $(CONSTRAINTS) tools/synth.tcl $(FLOW_SETUP)
 INPUTS_floorplan := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(FLOW_SETUP) \
                     flow/outline.tcl flow/geometry.tcl flow/pins.tcl flow/scan_swap.tcl \
-                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(BLOCK_FLOW)
 INPUTS_place     := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONSTRAINTS) $(FLOW_SETUP) \
-                    flow/scan_stitch.tcl flow/read_constraints.tcl flow/spares.tcl flow/write_def.tcl
+                    flow/scan_stitch.tcl flow/read_constraints.tcl flow/spares.tcl flow/write_def.tcl \
+                    $(BLOCK_FLOW)
 INPUTS_cts       := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS) $(FLOW_SETUP) \
-                    flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
+                    flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl $(BLOCK_FLOW)
 INPUTS_route     := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETUP)
 INPUTS_eco       := $(RESULTS)/5_3_fillcell.odb $(CONSTRAINTS) $(FLOW_SETUP) \
                     flow/eco.tcl tools/routed_repair.tcl
@@ -258,15 +261,23 @@ picture: $(FINAL_STAMP)
 
 # The spare cells are counted in the final layout, or in SPARE_DB. Those that
 # the ECO has used are listed by it, and counted apart.
-SPARE_CLUSTERS := 50
+SPARE_CLUSTERS := $(if $(filter ishigaki_cab,$(BLOCK)),50,79)
 SPARE_REACH    := 25
 SPARE_DB       ?= $(RESULTS)/6_final.odb
 SPARE_USED     ?= $(if $(filter eco,$(LAYOUT_FROM)),$(RESULTS)/eco_spares.txt)
 
+# The derivative holds the reach from the h2d_req_addr pins to every snoop
+# search copy (um) in the placed design, or in PLACED_DB; ishigaki_cab has
+# it reported only. The budget is the worst copy of run R06's 112-entry
+# layout, rebuilt from commit 21c3cd5 (204.8 um at copy 3 of its final
+# database, 205.1 um placed), rounded down.
+SNOOP_REACH := $(if $(filter ishigaki_cab,$(BLOCK)),,204.7)
+PLACED_DB   ?= $(RESULTS)/3_place.odb
+
 targets: $(PLACED_STAMP) $(FINAL_STAMP)
 	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
 	. $(OBJECTS)/vars.sh && status=0 && \
-	  { CAB_DB=$(RESULTS)/3_place.odb $(LAYOUT) scripts/check_floorplan.tcl || status=1; } && \
+	  { CAB_DB=$(PLACED_DB) CAB_SNOOP_REACH=$(SNOOP_REACH) $(LAYOUT) scripts/check_floorplan.tcl || status=1; } && \
 	  { CAB_DB=$(SPARE_DB) CAB_SPARE_CLUSTERS=$(SPARE_CLUSTERS) CAB_SPARE_REACH=$(SPARE_REACH) CAB_SPARE_USED=$(SPARE_USED) \
 	      $(LAYOUT) scripts/check_spares.tcl || status=1; } && exit $$status
 
@@ -530,7 +541,7 @@ copy_off_check:
 	  timeout 1500 tests/copy_off/run.sh
 
 scan_sim:
-	CAB_LAYOUT="$(LAYOUT)" CAB_SIMULATE_GATES="$(SIMULATE_GATES)" \
+	CAB_LAYOUT="$(LAYOUT)" CAB_SIMULATE_GATES="$(SIMULATE_GATES) $(SIMULATE_DEFINE)CAB_DUT=$(BLOCK)" \
 	  CAB_DB=$(SCAN_DB) CAB_RECORD=$(LOGS)/3_3_place_gp.log \
 	  CAB_CHAINS=$(SCAN_CHAINS) CAB_SPREAD=$(SCAN_SPREAD) CAB_NETLIST=$(SCAN_NETLIST) \
 	  CAB_WORK=$(CHECKS)/scan_sim timeout 290 scripts/scan_sim.sh

@@ -69,7 +69,11 @@ module scan_shift_tb;
   logic [11:0]  test_scan_out;
   logic         test_mbist_done, test_mbist_fail;
 
-  ishigaki_cab dut (.*);
+  // The block under test, ishigaki_cab unless CAB_DUT names the derivative
+`ifndef CAB_DUT
+`define CAB_DUT ishigaki_cab
+`endif
+  `CAB_DUT dut (.*);
 
   // ---------------------------------------------------------------------------
   // Expected chains, from the netlist trace
