@@ -335,3 +335,136 @@ The floorplan targets (``make targets``) count the spares of the final
 layout by kind and by cluster against this plan, check their ties, status,
 Vt and keep-out, and measure the reach of every kind. The figures of the
 release are in its run record.
+
+9. Derivative ``ishigaki_cab_e112``
+===================================
+
+The derivative holds the same RTL with 112 tracker entries, and its
+floorplan is drawn by the same scripts, which derive the macro slots, the
+lane columns, the pin spans, the grid and the clock trunk from its core
+box. Settings that only the derivative needs stand in ``flow/e112``. This
+section gives what differs at its size.
+
+9.1 Outline
+-----------
+
+The outline follows the rule of section 1 from the derivative's netlist,
+until its RTL is frozen. The table gives the figures that the floorplan
+step printed for the trial netlist of run R16.
+
+=============================  =====================  =====================
+Item                           Value                  Source
+=============================  =====================  =====================
+Cells                          15,674.5 um2           synthesized netlist
+Scan increase                  1,983.8 um2            27,213 flops
+Macros                         8,146.0 um2            macro LEF
+Core area at 62%               41,619.8 um2           computed
+Core, rounded                  290.034 x 143.910 um   41,738.8 um2
+Die                            292.194 x 146.070 um   42,680.8 um2
+=============================  =====================  =====================
+
+9.2 Bands and Channels
+----------------------
+
+The macro rows keep their bands and their order. The wider core gives
+wider channels and a taller band between the rows, as the table shows.
+
+============================  ==========  =====================================
+Item                          Size        Derivation
+============================  ==========  =====================================
+Channel                       13.554 um   (290.034 - 18 x 8.370 - 8 x 2.16) / 9,
+                                          down to whole sites
+Wrapper strip of a macro      5.70 um     half a channel less the halo
+North and south bands         12.0 um,    as in section 2
+                              14.0 um
+Band between the rows         50.6 um     south row top (48.7 um) to ROB row
+                                          foot (99.4 um)
+South centre                  106 x 85    between the macro groups, up to a
+                              um          channel below the ROB row
+Lane jog, worst               65 um       lane 4: ROB pair from 163.3 um,
+                                          merge buffer at 228.3 um
+============================  ==========  =====================================
+
+The pins keep their edges and their order by interface and lane. Each
+lane's slices spread over its column of 30.3 um, at four M5 tracks on both
+edges. The power grid and the clock trunk are those of sections 4 and 6,
+and the trunk has four buffers over 144.0 um (run R16).
+
+9.3 Tracker
+-----------
+
+The tracker holds about 10,500 um2 of cells at 112 entries, against about
+4,500 um2 at 48. At the placed density of 65% it needs about 16,000 um2,
+while the south centre holds about 5,800 um2 of cells. It is therefore
+not fenced. The placer keeps its named cells centred at 142, 53 um, with
+46% of them inside the south centre, and spreads the rest over the band
+between the rows on both sides, where the lanes' registers share the band
+with it (run R16). The request path still enters the tracker from the
+north through its transport stage, and the snoop path from the south.
+
+The snoop search copies stand beside their groups of 14 entries, so the
+copies of the far groups lie in the band between the rows. The floorplan
+check measures the reach of every copy: the Manhattan distance from pin
+``h2d_req_addr[b]`` to bit b of each of the eight copies. The worst over
+all copies must not exceed the budget ``SNOOP_REACH`` of the Makefile,
+204.7 um. That is the worst copy of the 112-entry layout of run R06,
+rebuilt from its commit (21c3cd5), rounded down: 204.8 um in its final
+database and 205.1 um placed, both at copy 3, whose register stood at
+19.8, 74.7 um, 130 um west of the pins. The table gives the worst reach
+of each copy in run R16.
+
+========  ===========  ========  ===========
+Copy      Reach (um)   Copy      Reach (um)
+========  ===========  ========  ===========
+0         179.7        4         138.2
+1         190.1        5         188.2
+2         163.0        6         197.1
+3         118.2        7         191.9
+========  ===========  ========  ===========
+
+At 48 entries the worst copy lies 139.0 um from its pin, and the check
+reports it without a budget.
+
+9.4 Placement and Clock Tree
+----------------------------
+
+The timing-driven placer leaves single-drive cells on the longest paths of
+the tracker, the snoop decision and the BIST compare, which missed by up
+to 110 ps at SS on the placed design. Setup is therefore repaired once
+more before the cells are legalized, with a margin of 10 ps, two passes
+and no buffer removal (``flow/e112/place_repair.tcl``). Run R16 gives the
+path classes before and after.
+
+Where a leaf buffer of the tree drives more than 32 clock pins, or pins
+spread over more than 40 um, it is split into copies at the same depth,
+each at the centre of its pins (``CAB_CLOCK_LEAF_SINKS`` and
+``CAB_CLOCK_LEAF_SPAN``). On the derivative's first tree the 22 leaves of
+64 registers behind the wide registers' gates reached 67.3 ps at TT. Run
+R17 gives the figures of the split tree.
+
+9.5 Spare Cells
+---------------
+
+The clusters of section 8 are set on sites derived from the macro rows
+(``flow/e112/spare_sites.tcl``): columns at the centres of the ROB row's
+channels and back gaps, and rows in the bands, as the table shows.
+
+=============================  ========  =========================================
+Row                            Clusters  Columns
+=============================  ========  =========================================
+North band (137.5 um)          9         channel centres
+Under the ROB row (94.4 um)    9         channel centres
+Middle band (80.2, 66.1 um)    2 x 10    back gaps, and halfway to each core edge
+Over the south row (52.0 um)   9         channel centres
+South row gap (40.3, 31.9,     3 x 5     five columns across the south centre
+23.5 um)
+South band (10.0 um)           17        channel centres and back gaps
+=============================  ========  =========================================
+
+The 79 clusters hold 1,185 cells, about 1% of the placed cells. The
+north band takes the channel columns alone, since the AXI port registers
+fill it over the back gaps. Each site is kept free of cells from global
+placement on by a blockage of 3.24 by 1.35 um, which is released when the
+clusters are set down. Without it the repaired placement left no gap
+wide enough for a scan flop within 6 um of some sites in the middle band.
+The floorplan targets check the plan as in section 8, with 79 clusters.
