@@ -349,8 +349,9 @@ section gives what differs at its size.
 -----------
 
 The outline follows the rule of section 1 from the derivative's netlist,
-until its RTL is frozen. The table gives the figures that the floorplan
-step printed for the trial netlist of run R16.
+and is fixed at its RTL freeze (``make e112_outline``, ``CAB_DIE_WIDTH``
+and ``CAB_DIE_HEIGHT`` in ``flow/e112/config.mk``). The table gives the
+figures that the floorplan step printed for the trial netlist of run R16.
 
 =============================  =====================  =====================
 Item                           Value                  Source

@@ -45,7 +45,8 @@ over a fixed part of about 51,000 (74,355 synthesized cells at E = 48 and
 E that the requirements allow, 48, is also the nearest, at about 83,000
 placed cells. The bridge then returns about 0.44 lines a cycle against a
 host that answers at its bound. The throughput figures are derived in
-section 10.
+section 10. The derivative of section 11 has 112 entries and returns one
+line a cycle.
 
 2. Units
 ========
@@ -657,3 +658,77 @@ left the pins. The same run then answers in 20 to 92 cycles and completes
 681 lines per 1,000 cycles (``FIGURE spread_lines_per_kcycle``), and the
 power activity is taken from that window. The ``partial`` run measures 292
 lines per 1,000 cycles at p = 0.49, against the bound of 306.
+
+11. Derivative ``ishigaki_cab_e112``
+====================================
+
+The derivative ``ishigaki_cab_e112`` is a second hardened block for a
+device that needs the full rate. Its top instantiates ``ishigaki_cab``
+with 112 tracker entries and has the same ports, clocks, modes, port
+budgets, macros, BIST, scan plan and power grid. Nothing else in the RTL
+differs, so the RTL of ``ishigaki_cab`` and its synthesized netlist are
+those of release 1.2.1, as its equivalence proof and its DEF and GDS
+checksums show in CI.
+
+11.1 Size and Rate
+------------------
+
+The rate is the entries over an entry's life. At 48 entries the block
+completes 437 lines per 1,000 cycles at the host's 96-cycle bound with
+every entry in use, so an entry lives about 110 cycles (48 / 0.437). The
+derivative's pipeline is the same, so 112 entries allow one line a cycle
+with about 2 cycles of headroom, and the bar of 980 lines allows a life of
+114 cycles. No stage may therefore be added to an entry's life, and none to
+the snoop path, whose answer stays at 4 cycles without contention and 6
+with one wait. The table gives the derivative's figures against the
+estimates that set its size.
+
+=================================  ======================  ==============================
+Figure                             Estimate                Measured
+=================================  ======================  ==============================
+Cells, synthesized                 about 107,000           106,751 (trial synthesis)
+Cells an entry                     about 517               507, against 74,334 at E = 48
+Cells, placed with spares          about 121,000           122,682 (run R16)
+Cells, final                       \-                      130,959 (run R17)
+Throughput at the 96-cycle bound   at least 980            1,000 (``workload``)
+Throughput, answers in 20 to 92    \-                      997 (``workload``)
+cycles
+CQIDs in use                       112                     112 of 112 (``snoop``,
+                                                           ``errors``)
+=================================  ======================  ==============================
+
+One sign-off level of this kit holds about 110,000 synthesized cells on
+this machine, so 112 entries fit one level, while 128 entries, at about
+115,000 cells, would not.
+
+11.2 Credits at One Line a Cycle
+--------------------------------
+
+Each H2D channel has 8 buffers, so at one message a cycle the credit loop
+through the block and the link layer must close within 8 cycles. The
+block returns an H2D Rsp or H2D Data credit 3 cycles after the message
+reaches its pins: the port register takes the message, the next cycle
+frees its buffer, and the credit return is registered in the cycle after.
+The link layer may therefore take at most 5 cycles from seeing a credit
+return to sending the next message on that credit. The integration notes
+state this limit, and the testbench's host spends each returned credit
+exactly 5 cycles after it.
+
+11.3 Floorplan and RTL Freeze
+-----------------------------
+
+The floorplan follows section 9 and the Ishigaki-CAB Floorplan and Power
+Grid document, section 9. The tracker keeps the south centre next to the
+H2D Req and D2H Rsp pins, with its transport stage from the north, and
+spreads into the band between the macro rows. The reach from the
+``h2d_req_addr`` pins to every snoop search copy is held to that of the
+112-entry layout of run R06, 204.7 um, by the floorplan check.
+
+The derivative's RTL is frozen as of its first full pass (run R17), with
+no change to the RTL of ``ishigaki_cab``. Its outline is fixed from the
+trial netlist by the rule of section 9 (``make e112_outline``): 15,674.5
+um2 of cells, 1,983.8 um2 more for the scan flops that replace its 27,213
+flip-flops, and 8,146.0 um2 of macros, which at 62% need a core of
+41,619.8 um2. Rounded up to whole rows and sites, the die is 292.194 x
+146.070 um (42,680.8 um2) and the core 290.034 x 143.910 um (41,738.8
+um2), as the first sizing at 112 entries had found in run R06.

@@ -58,6 +58,27 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 # ------------------------------------------------------------------------------
+# Outline, fixed at the derivative's RTL freeze
+# ------------------------------------------------------------------------------
+# The scan netlist's cells and the macros at 62% on a 2:1 die, rounded to
+# whole rows and sites (make e112_outline); the Ishigaki-CAB Floorplan and
+# Power Grid document, section 9.1, gives the derivation.
+[[goal]]
+figure = "die_width_um"
+min    = 292.18
+max    = 292.20
+
+[[goal]]
+figure = "die_height_um"
+min    = 146.06
+max    = 146.08
+
+[[goal]]
+figure = "core_area_um2"
+min    = 41738
+max    = 41739
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 [[macro]]

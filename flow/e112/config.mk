@@ -19,10 +19,12 @@ export VERILOG_FILES   = $(sort $(wildcard rtl/*_pkg.sv)) \
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Until the derivative's RTL freeze the outline is derived from the
-# synthesized netlist by outline.tcl.
-export CAB_DIE_WIDTH  =
-export CAB_DIE_HEIGHT =
+# The outline is fixed at the derivative's RTL freeze by the rule of
+# outline.tcl (make e112_outline): 15,674.5 um2 of cells and 1,983.8 um2 of
+# scan increase for 27,213 flops, plus 8,146.0 um2 of macros, at 62% on a
+# 2:1 die with four rows round the core, rounded up to whole rows and sites.
+export CAB_DIE_WIDTH  = 292.194
+export CAB_DIE_HEIGHT = 146.070
 
 # ------------------------------------------------------------------------------
 # Placement
