@@ -544,3 +544,120 @@ review, and the sign-off command was not run on R07.
        slot cannot be reached at E = 48, and should be listed with this
        reason if coverage reports it.
      - coverage check; CQID case of the testbench
+
+5. Derivative Review
+====================
+
+The plan of the full-rate derivative ``ishigaki_cab_e112`` (the
+Ishigaki-CAB Design Plan, section 11) was reviewed by reading, against the
+budgets and in ordinary operation, before its layout. A faster grade of
+``ishigaki_cab`` was set aside first, because at a fixed host latency in
+nanoseconds a faster clock raises the rate by about 1%, and its snoop input
+path would miss a 750 ps period. The findings on the derivative, and the
+clock-pin finding of release 1.2 that it must not repeat, are below.
+
+.. list-table:: Findings of the derivative review
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 47
+     - 128 entries need about 115,000 synthesized cells, above the about
+       110,000 that one sign-off level of this kit holds on this machine.
+       At 107,460 cells (112 entries, runs R04 to R06) the whole sign-off
+       run's timing audit traced about 35 ports a minute and did not end.
+     - high
+     - The derivative has 112 entries in one level. Trial synthesis gives
+       106,543 cells in the sign-off command's size check (106,751 in
+       synthesis's own count), 504 an entry over the 74,305 of 48
+       entries, against an estimate of 107,000. Placement gives 122,682
+       cells with the spares (run R16) against about 121,000, and the
+       final layout 130,959 (run R17). A whole sign-off run of about five
+       hours is planned, started alone; it has not been made yet, so its
+       time is not known.
+     - trial synthesis; runs R16 and R17; the whole sign-off run, open
+   * - 48
+     - The bench took E from the package (48) and instantiated only
+       ``ishigaki_cab``, so no run tested the derivative. Neither workload
+       floor stopped at one line a cycle: at E = 112 the spread phase asked
+       for about 1,480 lines per 1,000 cycles. The at-bound ceiling of
+       exactly 1,000 failed when B completed a 16-line burst at the
+       window's end (1,002 in one simulator's draw). The host spent a
+       returned H2D credit in the next cycle, so a slower link layer was
+       never tried.
+     - high
+     - Each block has its own bench top that states E
+       (``ishigaki_cab_tb`` at 48, ``ishigaki_cab_e112_tb`` at 112) and
+       includes one bench body, and the host checks every CQID against E.
+       Both floors stop at 980, and the at-bound ceiling is 1,004 from
+       E = 96 up. At E = 48 the bounds and figures are unchanged (437,
+       681, power window 4,582 to 6,248 ns, BIST 3,597); at E = 112 the
+       workload gives 1,000 and 997.
+     - ``workload``; coverage and mutants of both blocks
+   * - 49
+     - A structure chosen by ENTRIES inside a shared module moves the
+       48-entry logic into a generate block and renames its registers,
+       and release 1.2.1's equivalence proof pairs registers by name.
+     - medium
+     - The derivative's top (``rtl/e112``) instantiates ``ishigaki_cab``
+       with 112 entries, and no shared RTL file changed: the 48-entry
+       synthesized netlist has the same MD5 as release 1.2.1's. The
+       release's patch is checked against its own commit.
+     - CI: release 1.2.1's layout, its equivalence proof, its DEF and GDS
+       checksums of run R15 (``make release_check``) and its patch check
+   * - 50
+     - The search copies are loaded straight from the ``h2d_req_addr``
+       pins, each beside its group of entries, and a tracker 2.3 times
+       the size moves them away from the pins. A stage on the path breaks
+       the snoop limit with a wait.
+     - high
+     - The floorplan check holds the reach from each pin to its bit of
+       every copy to that of run R06's 112-entry layout, rebuilt from its
+       commit: 204.7 um (its worst copy, 204.8 um, rounded down). The
+       derivative's placement reads 197.1 um (run R16), and a copy moved
+       to 280, 90 um failed the check at 219.8 um. The class has +25.6 ps
+       of setup at SS placed and +0.4 ps routed (run R17); the rebuilt
+       R06 layout had +31.4 ps with 205.1 um.
+     - floorplan targets (``make e112_targets``); runs R16 and R17
+   * - 51
+     - At one line a cycle with 8 buffers on each H2D channel, a credit
+       loop through the block and the link layer of more than 8 cycles
+       stalls H2D Data below 980 lines per 1,000 cycles.
+     - low
+     - The block returns an H2D Rsp or Data credit 3 cycles after the
+       message, so the link layer may take at most 5 cycles to send the
+       next message on it (integration notes, section 9). The host spends
+       each returned credit exactly 5 cycles after it, and the workload
+       fails when a loop exceeds the buffers; with every request a read,
+       a turnaround of 6 cycles gives 889 lines.
+     - ``workload`` (1,000 lines at a turnaround of 5)
+   * - 52
+     - Release 1.2's worst clock pin is 51.3 ps at TT on ROB lane 5 bank
+       0's leaf, one BUFx16f for 64 registers; release 1.1 had 28.7 ps.
+       The derivative's first tree gave 22 such leaves and 67.3 ps on the
+       wire estimate.
+     - medium
+     - Leaf buffers of more than 32 clock pins or a spread of more than
+       40 um are split into copies at the same depth. The derivative's
+       worst register clock pin reads 34.2 ps at TT and its worst clock
+       pin 44.5 ps, a macro's read clock (run R17); the route check
+       judges every clock pin at TT against 60 ps. The sign-off command's
+       clock check has not yet run on the derivative.
+     - route check clock-pin slew; run R17; the whole sign-off run, open
+   * - 53
+     - The derivative needs the bench to run on its top with its own E,
+       while the sign-off rules forbid overriding the design's parameters
+       and reaching inside it.
+     - medium
+     - The bench body moved unchanged into ``tb/cab_tb_bench.svh``, and
+       each top states E and instantiates its block. The host takes E as
+       its own parameter, checks each CQID against it, spends H2D credits
+       at a stated turnaround and times the block's credit return. The
+       workload's floors and ceiling follow row 48, and a ``+reads`` option
+       sets its read share (50% by default, the stimulus unchanged). The
+       snoop run prints its answers by latency. ``model/`` is unchanged.
+     - every bench run on both blocks; bench figures of row 48

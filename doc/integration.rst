@@ -363,8 +363,49 @@ The pin order document, Ishigaki-CAB: Pin Order, is written by
 ``make pins_doc`` from the same final DEF, and ``make check_pins`` fails when
 it no longer matches the layout.
 
-9. Estimates and Open Items
-===========================
+9. Derivative ``ishigaki_cab_e112``
+===================================
+
+The derivative ``ishigaki_cab_e112`` has 112 tracker entries and returns
+one line a cycle against a host at the 96-cycle bound. Its ports, pin
+edges, pin order by interface, clocks, resets, modes, port budgets, BIST
+and scan chains are those of ``ishigaki_cab``. Its outline is 292.194 x
+146.070 um, so its pin positions follow the longer edges and differ from
+those of ``ishigaki_cab``. Its CQIDs run from 0 to 111. Its layout is in
+its first full pass (run R17) and is not signed off. The derivative's
+views are not yet written, and the figures of sections 2 to 8 are those of
+``ishigaki_cab``.
+
+At one line a cycle the link layer's credit turnaround binds. Each H2D
+channel has 8 buffers, and the block returns an H2D Rsp or H2D Data credit
+3 cycles after the message reaches its pins. The link layer must therefore
+send the next message on a returned credit within 5 cycles of seeing the
+return, so that the loop closes in 8 cycles. With a turnaround of 6 cycles
+the testbench's workload falls to 889 lines per 1,000 cycles when every
+request is a read. The table gives the loop of each channel at one line a
+cycle.
+
+=============  ==========================  ===========================  ========
+Channel        Block's part                Link layer's limit           Credits
+=============  ==========================  ===========================  ========
+H2D Rsp        3 cycles, pin to return     5 cycles, return to next     8
+                                           message
+H2D Data       3 cycles, pin to return     5 cycles                     8
+H2D Req        with the snoop queue        not binding at the snoop     8
+                                           rate of the workload
+D2H Req        4 cycles, return to next    credits granted less 4       32 in
+               request                     cycles (28 at 32 credits)    the host
+                                                                        model
+=============  ==========================  ===========================  ========
+
+The H2D Req credit returns when its snoop leaves the snoop queue, so its
+loop grows with that queue, and the workload sends no snoops. The D2H
+figures are those of the testbench's host, which grants 32 credits a
+channel and returns each one cycle after the message. The block's part on
+D2H Data is about 7 cycles, read from the RTL and not timed by the bench.
+
+10. Estimates and Open Items
+============================
 
 The register file has a typical-only view. Every timing figure of a path
 through a macro, the power, the static drop and the macro arcs of the

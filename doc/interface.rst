@@ -555,3 +555,32 @@ A BIST run is started by writing BIST_CONTROL.START or by a rising edge of
 lines are in flight. ``test_mbist_done`` rises when the run completes and
 stays 1 until the next start or reset. ``test_mbist_fail`` is 1 while done is
 1 if any macro failed.
+
+9. Derivative ``ishigaki_cab_e112``
+===================================
+
+The block ``ishigaki_cab_e112`` behaves as this document specifies, with
+the ports, registers, messages, resets and test modes given above, and
+differs only in the figures below. A CQID names one of its 112 tracker
+entries, so ``d2h_req_cqid`` takes the values 0 to 111 and the host names
+no other CQID.
+
+=======================================  ====================  ====================
+Figure                                   ``ishigaki_cab``      ``ishigaki_cab_e112``
+=======================================  ====================  ====================
+Tracker entries, CQIDs                   48, 0 to 47           112, 0 to 111
+Entry life at the 96-cycle bound         about 110 cycles      about 110 cycles
+Lines per 1,000 cycles at the bound      at least 435          at least 980
+Snoop answer, without contention         4 cycles              4 cycles
+Snoop answer, with one wait              at most 6 cycles      at most 6 cycles
+H2D credit loop, link layer's part       not binding           at most 5 cycles
+Outline                                  261.360 x 130.680 um  292.194 x 146.070 um
+Cells synthesized                        74,305                106,543
+=======================================  ====================  ====================
+
+At one line a cycle each H2D channel's 8 credits bind. The block returns an
+H2D Rsp or H2D Data credit 3 cycles after the message is at its pins, so
+the link layer must send the next message on a returned credit within 5
+cycles of the return. The testbench measures 1,000 lines per 1,000 cycles
+at the bound on the derivative (``workload``), and the Ishigaki-CAB Design
+Plan, section 11, gives the derivation.
