@@ -572,9 +572,9 @@ clock-pin finding of release 1.2 that it must not repeat, are below.
        run's timing audit traced about 35 ports a minute and did not end.
      - high
      - The derivative has 112 entries in one level. Trial synthesis gives
-       106,543 cells in the sign-off command's size check (106,751 in
-       synthesis's own count), 504 an entry over the 74,305 of 48
-       entries, against an estimate of 107,000. Placement gives 122,682
+       106,722 cells in the sign-off command's count (106,751 in
+       synthesis's own), 507 an entry over the 74,305 of 48 entries,
+       against an estimate of 107,000. Placement gives 122,682
        cells with the spares (run R16) against about 121,000, and the
        final layout 130,959 (run R17). A whole sign-off run of about five
        hours is planned, started alone; it has not been made yet, so its

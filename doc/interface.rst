@@ -575,7 +575,7 @@ Snoop answer, without contention         4 cycles              4 cycles
 Snoop answer, with one wait              at most 6 cycles      at most 6 cycles
 H2D credit loop, link layer's part       not binding           at most 5 cycles
 Outline                                  261.360 x 130.680 um  292.194 x 146.070 um
-Cells synthesized                        74,305                106,543
+Cells synthesized                        74,305                106,722
 =======================================  ====================  ====================
 
 At one line a cycle each H2D channel's 8 credits bind. The block returns an

@@ -686,9 +686,9 @@ estimates that set its size.
 =================================  ======================  ==============================
 Figure                             Estimate                Measured
 =================================  ======================  ==============================
-Cells, synthesized                 about 107,000           106,543 (sign-off size check;
-                                                           106,751 in synthesis's count)
-Cells an entry                     about 517               504, against 74,305 at E = 48
+Cells, synthesized                 about 107,000           106,722 (sign-off command's
+                                                           count; 106,751 in synthesis's)
+Cells an entry                     about 517               507, against 74,305 at E = 48
 Cells, placed with spares          about 121,000           122,682 (run R16)
 Cells, final                       \-                      130,959 (run R17)
 Throughput at the 96-cycle bound   at least 980            1,000 (``workload``)

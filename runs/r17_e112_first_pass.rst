@@ -169,7 +169,51 @@ before the late mean arrival (385.9 ps) from which the input delay counts.
 The placement, with ideal clocks, timed this class at +25.6 ps. No path
 calls for an RTL change.
 
-5. Figures
+5. Sign-off Command, Partial Runs
+=================================
+
+Two partial runs of the sign-off command judged this layout, one after
+the other, at four jobs: ``--only slack,electrical,corners,parasitics``
+(24 minutes) and ``--only power,ir,grid,placement,macros,size,routing``
+(19 minutes). The timing run ended::
+
+   FAIL  slack        61 of 63 items passed, 1440 s
+           fail setup/func/SS: -0.003227 ns (at least 0), h2d_data_data[304] to u_bridge.u_host_rx.d0_data[304]$_DFF_P_/D; 6 of 59042 endpoints miss, by 0.008389 ns in all
+           fail setup/bist/SS: -0.003227 ns (at least 0), h2d_data_data[304] to u_bridge.u_host_rx.d0_data[304]$_DFF_P_/D; 6 of 59042 endpoints miss, by 0.008389 ns in all
+   PASS  corners      14 of 14 items passed, 1440 s
+   figures: period_ns=0.833 setup_slack_ns=-0.003227 hold_slack_ns=0.008016
+
+and electrical and parasitics passed. The table gives its slack by mode
+and corner.
+
+======  ==================  ==================
+Mode    Setup SS / TT / FF  Hold SS / TT / FF
+======  ==================  ==================
+func    -3.2 / +72.4 /      +19.4 / +13.9 /
+        +108.1 ps           +8.0 ps
+bist    -3.2 / +72.4 /      +19.4 / +13.9 /
+        +108.1 ps           +8.0 ps
+shift   +452.3 / +575.3 /   +19.4 / +13.9 /
+        +643.7 ps           +8.0 ps
+======  ==================  ==================
+
+The six misses are H2D Data port registers of ``u_host_rx``, the class
+that the route check read at +0.6 ps and the own session at -0.4 ps. They
+stand in ``signoff/pending`` for the derivative's closure. The second run
+passed all seven checks::
+
+   PASS  power        4 of 4 items passed, 968 s
+           note: activity is counted from 4504 to 6170 ns of the run's 6618.72
+   PASS  ir           2 of 2 items passed, 1153 s
+   figures: synth_cells=1.0672e+05 die_area_um2=42681 core_area_um2=41739 cell_area_um2=19896 wire_length_um=1.2211e+06 power_mw=162
+
+The power is 162.0 mW on the derivative's own workload window (the spread
+phase at 997 lines per 1,000 cycles), of which 111.5 mW are the register
+files' view and 12.7 mW the clock network. The static drop is 0.96% on VDD
+(6.71 mV) and 0.88% on VSS (6.15 mV), against the block's 1.5%. Both rest
+on the register file's typical-only view and are estimates.
+
+6. Figures
 ==========
 
 ==========================  =========================================
@@ -189,6 +233,10 @@ Global route                19 edges one track into the reserve, none
 Router violations           0, all 133,546 signal nets joined
 Setup, route check          +0.6 ps SS (func and bist)
 Hold, route check           +7.0 ps FF in every mode
+Setup, sign-off timing      -3.2 ps SS (func and bist), 6 endpoints
+Hold, sign-off timing       +8.0 ps FF in every mode
+Power, drop (estimates)     162.0 mW; 0.96% VDD, 0.88% VSS
+Cells, sign-off count       106,722 synthesized
 Clock pins at TT            44.5 ps (a macro's rclk), 34.2 ps at a
                             flip-flop
 Scan chains                 12 of 2,267 to 2,268 flip-flops (0.04%)
@@ -196,7 +244,7 @@ Spares                      79 clusters, 1,185 cells, reach 22.9 um
 Snoop input reach           197.1 um worst, budget 204.7 um
 ==========================  =========================================
 
-6. Failures and Open Items
+7. Failures and Open Items
 ==========================
 
 The failures of this pass, by class:
@@ -209,12 +257,33 @@ Scan check             ``make e112_scan_sim`` failed, because its bench
 Timing margin          setup +0.6 ps at SS on the route check, with the
                        snoop input and H2D Data port paths at zero
                        margin on extracted wires
+Setup at SS            -3.2 ps in the sign-off command's timing, func and
+                       bist, on 6 H2D Data port registers (pending)
 =====================  ==================================================
 
 The snoop reach of the placed design is 197.1 um against the budget of
 204.7 um from run R06. No whole sign-off run was made in this run, so
-slack, clocks, port skew, electrical, power, IR drop, DRC and LVS of the
-sign-off command were not judged here. Placement gives 122,682 cells against the plan's
+clocks, port skew, crossings, gate simulation, DRC, LVS, antennas and the
+record of the sign-off command were not judged here; its early run, its
+timing run and its power and IR run are above. Placement gives 122,682 cells against the plan's
 estimate of about 121,000, and the final layout has 8,277 more, most of
 them the 7,863 hold buffers placed after the tree and at global routing
 with a hold margin of 10 ps.
+
+8. RTL Freeze
+=============
+
+After this pass the derivative's RTL is frozen: it is the RTL of
+``ishigaki_cab`` with 112 entries set at the derivative's top, and no RTL
+change was needed for the placement or the pass. Its outline is fixed by
+the rule of ``ishigaki_cab`` (the scan netlist's cells and the macros at
+62% on a 2:1 die, rounded to whole rows and sites) from the trial netlist,
+by ``make e112_outline``::
+
+   [INFO FLW-0901] outline: cells 15674.5 um2, scan increase 1983.8 um2 (27213 flops), macros 8146.0 um2
+   [INFO FLW-0902] outline: die 292.194 x 146.070 um, core 290.034 x 143.910 um, 61.8% at synthesis
+   OUTLINE die 292.194 x 146.070 um (42680.8 um2), core 290.034 x 143.910 um (41738.8 um2)
+
+This is the outline that the pass was built on. The flow settings now hold
+it (``CAB_DIE_WIDTH`` and ``CAB_DIE_HEIGHT``), and the sign-off
+configuration has the die width and height and the core area as goals.

@@ -14,7 +14,10 @@ three times in the working tree; the row gives its last build, which is
 the flow of commit 488e335, and its record gives the two before. Runs R14
 and later are the metal-only ECO of release 1.2.1 on the layout of run R13,
 so their placed cells are R13's, and the ECO's routing is incremental and
-has no overflow figure. A dash means the
+has no overflow figure. Runs R16 and later marked e112 are the derivative
+``ishigaki_cab_e112``, built from the working tree whose flow files are
+those of the commit given; their "so" figures come from the sign-off
+command's slack check alone. A dash means the
 stage did not produce the figure or it was not
 recorded.
 
@@ -36,4 +39,6 @@ R12  488e335  48         route      +5.4      0         +4.5 FF     1         0 
 R13  488e335  48         release    +9.9 so   0         +5.1 FF so  1         0    82,891 placed   13,884 so      ``r13_release_spares.rst``
 R14  8c02446  48         ECO        +10.2 so  0         +5.2 FF so  -         0    82,891 placed   -              ``r14_eco_copy_off.rst``
 R15  5fc8ea3  48         release    +10.2 so  0         +5.2 FF so  -         0    82,891 placed   13,884 so      ``r15_release_copy_off.rst``
+R16  d046fee  112 e112   placement  -4.6      -0.01     -           -         -    122,682 placed  18,845         ``r16_e112_placement.rst``
+R17  d046fee  112 e112   GDS        -3.2 so   -0.01 so  +8.0 FF so  19        0    122,682 placed  19,896         ``r17_e112_first_pass.rst``
 ===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================
