@@ -20,6 +20,7 @@ fail() {
   exit 1
 }
 
+mkdir -p "$work"
 [ "$(readlink -f "$work")" = "$work" ] || fail "$work passes through a symbolic link"
 [ -f "$netlist" ] || fail "no netlist $netlist"
 [ -f "$CAB_VARS" ] || fail "no flow variables $CAB_VARS; run the flow first"
