@@ -80,7 +80,7 @@ INPUTS_cts       := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONSTRAINTS)
 INPUTS_route     := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETUP)
 INPUTS_eco       := $(RESULTS)/5_3_fillcell.odb $(CONSTRAINTS) $(FLOW_SETUP) \
                     flow/eco.tcl tools/routed_repair.tcl
-INPUTS_gds       := $(RESULTS)/5_route.odb $(FLOW_SETUP)
+INPUTS_gds       := $(RESULTS)/5_route.odb $(FLOW_SETUP) scripts/gds_stamps.py
 
 # Settings that are no file count as inputs too.
 SETTINGS_synth   := ENTRIES=$(ENTRIES)
@@ -136,10 +136,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	cp $< $@
 
 # The final report writes the DEF, netlist and SPEF; the GDS is merged from
-# the DEF and the kit's cell layouts.
+# the DEF and the kit's cell layouts, and its time stamps are fixed so that
+# two builds give the same file.
 $(STAMPS)/gds.done: $(STAMPS)/gds.sum
 	$(FLOW) do-finish
 	$(FLOW) do-gds
+	python3 scripts/gds_stamps.py $(RESULTS)/6_final.gds
 	cp $< $@
 
 # ==============================================================================
