@@ -244,6 +244,15 @@ Spares                      79 clusters, 1,185 cells, reach 22.9 um
 Snoop input reach           197.1 um worst, budget 204.7 um
 ==========================  =========================================
 
+The same flow with the outline fixed at the RTL freeze (below), from a
+clean clone of commit 62db17e in CI and again in the working tree, gave the
+same placed DEF, final DEF and final netlist byte for byte, and, with the
+time stamps of the GDS fixed, the same GDS:
+
+   final DEF MD5 ``0b9f91c4474c05df3e255558ae1ff7a1``
+
+   final GDS MD5 ``5eebaaffee425f58e150100995747ffc``
+
 7. Failures and Open Items
 ==========================
 
