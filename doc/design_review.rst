@@ -659,5 +659,9 @@ clock-pin finding of release 1.2 that it must not repeat, are below.
        at a stated turnaround and times the block's credit return. The
        workload's floors and ceiling follow row 48, and a ``+reads`` option
        sets its read share (50% by default, the stimulus unchanged). The
-       snoop run prints its answers by latency. ``model/`` is unchanged.
+       snoop run prints its answers by latency and holds every forward
+       for a D2H Data credit once, the order run ends with two laps of
+       each order queue, and the random run puts its second line group at
+       the complement of the first's addresses, which catch three
+       survivors of the derivative's mutant draw. ``model/`` is unchanged.
      - every bench run on both blocks; bench figures of row 48

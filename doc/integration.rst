@@ -372,9 +372,9 @@ edges, pin order by interface, clocks, resets, modes, port budgets, BIST
 and scan chains are those of ``ishigaki_cab``. Its outline is 292.194 x
 146.070 um, so its pin positions follow the longer edges and differ from
 those of ``ishigaki_cab``. Its CQIDs run from 0 to 111. Its layout is in
-its first full pass (run R17) and is not signed off. The derivative's
-views are not yet written, and the figures of sections 2 to 8 are those of
-``ishigaki_cab``.
+its first full pass (run R17) and is not signed off. Its views are
+written by ``make e112_views`` from that pass, and the figures of sections
+2 to 8 are those of ``ishigaki_cab``.
 
 At one line a cycle the link layer's credit turnaround binds. Each H2D
 channel has 8 buffers, and the block returns an H2D Rsp or H2D Data credit
