@@ -172,10 +172,11 @@ calls for an RTL change.
 5. Sign-off Command, Partial Runs
 =================================
 
-Two partial runs of the sign-off command judged this layout, one after
-the other, at four jobs: ``--only slack,electrical,corners,parasitics``
-(24 minutes) and ``--only power,ir,grid,placement,macros,size,routing``
-(19 minutes). The timing run ended::
+Three partial runs of the sign-off command judged this layout at four
+jobs: ``--only slack,electrical,corners,parasitics`` (24 minutes),
+``--only power,ir,grid,placement,macros,size,routing`` (19 minutes) and
+``--only gatesim,equiv,rtl,structure,crossings,drc,lvs,antenna`` (26
+minutes). The timing run ended::
 
    FAIL  slack        61 of 63 items passed, 1440 s
            fail setup/func/SS: -0.003227 ns (at least 0), h2d_data_data[304] to u_bridge.u_host_rx.d0_data[304]$_DFF_P_/D; 6 of 59042 endpoints miss, by 0.008389 ns in all
@@ -206,6 +207,18 @@ passed all seven checks::
            note: activity is counted from 4504 to 6170 ns of the run's 6618.72
    PASS  ir           2 of 2 items passed, 1153 s
    figures: synth_cells=1.0672e+05 die_area_um2=42681 core_area_um2=41739 cell_area_um2=19896 wire_length_um=1.2211e+06 power_mw=162
+
+The third run passed every check it judged::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  crossings    11 of 11 items passed, 270 s
+   PASS  lvs          7 of 7 items passed, 541 s
+   PASS  equiv        6 of 6 items passed, 590 s
+   PASS  rtl          6 of 6 items passed, 632 s
+   PASS  gatesim      24 of 24 items passed, 934 s
+   PASS  drc          3 of 3 items passed, 1544 s
+           note: the deck ran on 90 of the die's 450 windows; --seed draws others
 
 The power is 162.0 mW on the derivative's own workload window (the spread
 phase at 997 lines per 1,000 cycles), of which 111.5 mW are the register
@@ -271,10 +284,12 @@ Setup at SS            -3.2 ps in the sign-off command's timing, func and
 =====================  ==================================================
 
 The snoop reach of the placed design is 197.1 um against the budget of
-204.7 um from run R06. No whole sign-off run was made in this run, so
-clocks, port skew, crossings, gate simulation, DRC, LVS, antennas and the
-record of the sign-off command were not judged here; its early run, its
-timing run and its power and IR run are above. Placement gives 122,682 cells against the plan's
+204.7 um from run R06. No whole sign-off run was made in this run. The
+early run and the three partial runs above judged every check of the
+sign-off command but the timing audit of the final layout (clocks with
+the port skew, sdc, constrained and exceptions; the early run judged the
+last three on the placed layout), the goals, the lock, the function
+checks (which CI runs) and the record, levels and faults. Placement gives 122,682 cells against the plan's
 estimate of about 121,000, and the final layout has 8,277 more, most of
 them the 7,863 hold buffers placed after the tree and at global routing
 with a hold margin of 10 ps.
