@@ -577,8 +577,10 @@ clock-pin finding of release 1.2 that it must not repeat, are below.
        against an estimate of 107,000. Placement gives 122,682
        cells with the spares (run R16) against about 121,000, and the
        final layout 130,959 (run R17). A whole sign-off run of about five
-       hours is planned, started alone; it has not been made yet, so its
-       time is not known.
+       hours is planned, started alone; it has not been made yet. A run of
+       the timing audit alone traced 26 ports a minute, falling to 17, in
+       func and bist and 40 in shift, so the audit needs three to four
+       hours (run R17).
      - trial synthesis; runs R16 and R17; the whole sign-off run, open
    * - 48
      - The bench took E from the package (48) and instantiated only

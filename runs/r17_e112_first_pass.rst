@@ -220,6 +220,16 @@ The third run passed every check it judged::
    PASS  drc          3 of 3 items passed, 1544 s
            note: the deck ran on 90 of the die's 450 windows; --seed draws others
 
+A fourth run, ``--only clocks,sdc,constrained,exceptions,goals`` at eight
+jobs, was started to time the audit and stopped after 59 minutes, with no
+verdict. Its nine timing sessions took 11 minutes. The audit then traces
+each of the 2,622 ports alone, in two passes a mode, all three modes at
+once. After 48 minutes of it, func and bist had traced 1,257 ports of
+their first pass (26 a minute, falling to 17 over the last ten minutes)
+and shift 1,931 (40 a minute). At those rates the audit alone needs three
+to four hours, so the whole run of about five hours that the plan expects
+stands.
+
 The power is 162.0 mW on the derivative's own workload window (the spread
 phase at 997 lines per 1,000 cycles), of which 111.5 mW are the register
 files' view and 12.7 mW the clock network. The static drop is 0.96% on VDD
