@@ -426,16 +426,18 @@ base_views: $(STAMPS)/base.done
 	@echo "base_views: $(BASE_TREE)/build/views"
 
 # The pin order document is written from the final DEF alone, so a finished
-# layout in another BUILD is read without running any stage.
-PINS_DOC := doc/pins.rst
+# layout in another BUILD is read without running any stage. Each block has
+# its own document; a derivative's names its make prefix (e112_ and so on).
+PINS_DOC    := $(if $(filter ishigaki_cab,$(BLOCK)),doc/pins.rst,doc/pins_$(subst ishigaki_cab_,,$(BLOCK)).rst)
+PINS_PREFIX := $(if $(filter ishigaki_cab,$(BLOCK)),,$(subst ishigaki_cab_,,$(BLOCK))_)
 
 .PHONY: pins_doc check_pins
 pins_doc: $(RESULTS)/6_final.def
-	python3 scripts/pins_table.py $< $(PINS_DOC)
+	python3 scripts/pins_table.py $< $(PINS_DOC) $(PINS_PREFIX)
 
 check_pins: $(RESULTS)/6_final.def
 	@mkdir -p $(CHECKS)
-	python3 scripts/pins_table.py $< $(CHECKS)/pins.rst
+	python3 scripts/pins_table.py $< $(CHECKS)/pins.rst $(PINS_PREFIX)
 	diff -u $(PINS_DOC) $(CHECKS)/pins.rst
 	@echo "check_pins: $(PINS_DOC) matches $<"
 

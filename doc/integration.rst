@@ -374,7 +374,10 @@ and scan chains are those of ``ishigaki_cab``. Its outline is 292.194 x
 those of ``ishigaki_cab``. Its CQIDs run from 0 to 111. Its layout is in
 its first full pass (run R17) and is not signed off. Its views are
 written by ``make e112_views`` from that pass, and the figures of sections
-2 to 8 are those of ``ishigaki_cab``.
+2 to 8 are those of ``ishigaki_cab``. Its pin positions are in
+Ishigaki-CAB: Pin Order of ishigaki_cab_e112, which ``make e112_pins_doc``
+writes from the same final DEF; ``make e112_check_pins`` fails when it no
+longer matches the layout.
 
 At one line a cycle the link layer's credit turnaround binds. Each H2D
 channel has 8 buffers, and the block returns an H2D Rsp or H2D Data credit

@@ -77,6 +77,7 @@ else
   failures+=("e112_early (no placed DEF)" "e112_floorplan (no placed DEF)")
 fi
 step e112_route make e112_check_route
+step e112_pins make e112_check_pins
 step e112_scan make e112_scan_sim
 step e112_equiv make e112_equiv
 
