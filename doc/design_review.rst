@@ -576,12 +576,12 @@ clock-pin finding of release 1.2 that it must not repeat, are below.
        synthesis's own), 507 an entry over the 74,305 of 48 entries,
        against an estimate of 107,000. Placement gives 122,682
        cells with the spares (run R16) against about 121,000, and the
-       final layout 130,959 (run R17). A whole sign-off run of about five
-       hours is planned, started alone; it has not been made yet. A run of
-       the timing audit alone traced 26 ports a minute, falling to 17, in
-       func and bist and 40 in shift, so the audit needs three to four
-       hours (run R17).
-     - trial synthesis; runs R16 and R17; the whole sign-off run, open
+       final layout 130,959 (run R17). The whole sign-off run, started
+       alone at four jobs, took 5 h 35 min and ended ``SIGNOFF OPEN``
+       with only the pending setup miss (run R18). Its timing audit
+       traced 25 to 45 ports a minute and ran func and bist together and
+       shift after them, so the audit took about 5 h of it.
+     - trial synthesis; runs R16, R17 and R18
    * - 48
      - The bench took E from the package (48) and instantiated only
        ``ishigaki_cab``, so no run tested the derivative. Neither workload
@@ -648,8 +648,9 @@ clock-pin finding of release 1.2 that it must not repeat, are below.
        worst register clock pin reads 34.2 ps at TT and its worst clock
        pin 44.5 ps, a macro's read clock (run R17); the route check
        judges every clock pin at TT against 60 ps. The sign-off command's
-       clock check has not yet run on the derivative.
-     - route check clock-pin slew; run R17; the whole sign-off run, open
+       clock check reads 33.1 ps at a flip-flop, 0 of 27,221 pins over 60
+       ps (run R18).
+     - route check clock-pin slew; runs R17 and R18
    * - 53
      - The derivative needs the bench to run on its top with its own E,
        while the sign-off rules forbid overriding the design's parameters

@@ -41,4 +41,5 @@ R14  8c02446  48         ECO        +10.2 so  0         +5.2 FF so  -         0 
 R15  5fc8ea3  48         release    +10.2 so  0         +5.2 FF so  -         0    82,891 placed   13,884 so      ``r15_release_copy_off.rst``
 R16  d046fee  112 e112   placement  -4.6      -0.01     -           -         -    122,682 placed  18,845         ``r16_e112_placement.rst``
 R17  d046fee  112 e112   GDS        -3.2 so   -0.01 so  +8.0 FF so  19        0    122,682 placed  19,896         ``r17_e112_first_pass.rst``
+R18  0ca0985  112 e112   sign-off   -3.2 so   -0.01 so  +8.0 FF so  19        0    122,682 placed  19,896 so      ``r18_e112_signoff_run.rst``
 ===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================

@@ -17,3 +17,21 @@ ishigaki_cab,setup_slack_ns,0.010154
 ishigaki_cab,synth_cells,74305
 ishigaki_cab,timed_endpoints,137493
 ishigaki_cab,wire_length_um,767694
+ishigaki_cab_e112,bench_bist_cycles,3597
+ishigaki_cab_e112,bench_lines_per_kcycle,1000
+ishigaki_cab_e112,bench_power_from_ns,4504
+ishigaki_cab_e112,bench_power_to_ns,6170
+ishigaki_cab_e112,bench_spread_lines_per_kcycle,997
+ishigaki_cab_e112,cell_area_um2,19896.2
+ishigaki_cab_e112,core_area_um2,41738.8
+ishigaki_cab_e112,die_area_um2,42680.8
+ishigaki_cab_e112,excepted_endpoints,282
+ishigaki_cab_e112,exceptions,23
+ishigaki_cab_e112,hold_slack_ns,0.008016
+ishigaki_cab_e112,max_delays_ns,0.833
+ishigaki_cab_e112,period_ns,0.833
+ishigaki_cab_e112,power_mw,162.004
+ishigaki_cab_e112,setup_slack_ns,-0.003227
+ishigaki_cab_e112,synth_cells,106722
+ishigaki_cab_e112,timed_endpoints,180708
+ishigaki_cab_e112,wire_length_um,1.2211e+06

@@ -43,6 +43,7 @@ if [ "$block" = ishigaki_cab_e112 ]; then
   step command signoff run "$config" -j "$jobs" --out build/signoff/$block "${record[@]}"
   step floorplan make e112_targets
   step route make e112_check_route
+  step pins make e112_check_pins
   step scan make e112_scan_sim
   step xcheck make e112_xcheck
   step equiv make e112_equiv
