@@ -43,8 +43,9 @@ every 15 to 30 minutes, and are rounded. Two audits ran at a time: the
 shift audit started only when func and bist had ended, and from 68
 minutes on two of the four jobs stood idle. Had the shift audit run
 beside the other two, the run would have ended about two hours sooner, an
-estimate from the rates above; the plan's estimate of about five hours
-held only for the order in which the command ran them. The memory in use, sampled
+estimate from the rates above. The audit-only run of run R17 at eight
+jobs traced all three modes at once, so a whole run at eight jobs may end
+sooner; that was not tried, and its memory was not measured. The memory in use, sampled
 each minute, peaked at 26.1 GB (14:57 UTC, during the bench and the
 equivalence checks).
 
