@@ -340,6 +340,30 @@ eco_timing:
 	    $(INTEG_TIMER) scripts/eco_timing.tcl > $$log 2>&1; \
 	  grep '^ECO' $$log; grep -qx 'ECO DONE' $$log || { tail -3 $$log; status=1; }; done; done; exit $$status
 
+# Hold cells of the final layout by class of path (HOLD_DB reads another
+# database).
+HOLD_DB ?= $(RESULTS)/6_final.odb
+
+.PHONY: hold_cells
+hold_cells:
+	@test -f $(HOLD_DB) || { echo "hold_cells: no $(HOLD_DB)"; exit 1; }
+	CAB_DB=$(HOLD_DB) $(LAYOUT) scripts/hold_cells.tcl | grep '^HOLD'
+
+# Input ports by class in a finished sign-off run (INPUTS_RUN): worst slack,
+# hold cells on the worst paths and the registers' clock arrival, at SS and
+# FF in the functional mode, with the timer that the sign-off command runs.
+INPUTS_RUN ?= build/signoff/$(BLOCK)
+
+.PHONY: input_classes
+input_classes:
+	@mkdir -p $(CHECKS)
+	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
+	@. $(OBJECTS)/vars.sh && status=0 && for corner in SS FF; do \
+	  log=$(CHECKS)/inputs_$$corner.log; \
+	  DESIGN_NAME=$(BLOCK) CAB_RUN=$(INPUTS_RUN) CAB_MODE=func CAB_CORNER=$$corner \
+	    $(INTEG_TIMER) scripts/input_classes.tcl > $$log 2>&1; \
+	  grep '^INPUTS' $$log; grep -qx 'INPUTS DONE' $$log || { tail -3 $$log; status=1; }; done; exit $$status
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
@@ -459,6 +483,8 @@ help:
 	@echo "targets                               floorplan targets of the placed design, spares of the final one"
 	@echo "eco                                   with LAYOUT_FROM=rtl, hold ECO on the routed database"
 	@echo "check_route                           router rules, wiring and slack of the routed design"
+	@echo "hold_cells                            hold cells of the final layout by class of path"
+	@echo "input_classes                         input ports by class in a sign-off run (INPUTS_RUN)"
 	@echo "integration_timing                    hold by kind, recovery and clock arrival of a sign-off run"
 	@echo "views                                 hand-off views of the final layout in build/views"
 	@echo "pins_doc                              doc/pins.rst from the final DEF"
@@ -490,9 +516,10 @@ ci:
 # The whole sign-off of one block, outside CI: layout, hand-off views, the
 # sign-off command on the whole design, and the project's own checks
 # (make e112_signoff for the derivative). RECORD=1 writes the run's figures
-# to runs/signoff.csv.
+# to runs/signoff.csv, and RELEASE=1 applies the release bars.
+SIGNOFF_JOBS ?= $(if $(filter ishigaki_cab_e112,$(BLOCK)),8,4)
 signoff:
-	BLOCK=$(BLOCK) scripts/signoff.sh
+	BLOCK=$(BLOCK) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff.sh
 
 # The protocol models run outside CI.
 model:

@@ -378,6 +378,7 @@ repair_design
 set_case_analysis 0 [get_ports test_scan_en]
 estimate_parasitics -placement
 
+source flow/hold_cells.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -112,7 +112,14 @@ if {$port_buffers} {
 unset_case_analysis [get_ports test_scan_en]
 set_false_path -from [get_ports test_scan_en]
 
+if {[info exists ::env(CAB_HOLD_CELLS)] && $::env(CAB_HOLD_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  source flow/hold_cells.tcl
+}
 source $::env(CAB_ROUTED_REPAIR)
+if {$::env(CAB_MODE) eq "func" && [info exists ::env(CAB_ECO_PORT_SETUP)] && $::env(CAB_ECO_PORT_SETUP) ne ""} {
+  source flow/port_swap.tcl
+}
 set cells_after [llength [$block getInsts]]
 utl::info FLW 961 "eco: [expr {$cells_after - $cells_before}] cells added"
 

@@ -8,15 +8,17 @@
 # it; for ishigaki_cab_e112 (BLOCK=ishigaki_cab_e112), the whole flow from the
 # RTL. Then it writes the hand-off views, runs the sign-off command on the
 # whole design in every mode and corner, and runs the project's own checks.
-# With RECORD=1 the sign-off run writes its figures to runs/signoff.csv.
+# With RECORD=1 the sign-off run writes its figures to runs/signoff.csv, and with
+# RELEASE=1 it applies the release bars, under which no item may stay open.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 block=${BLOCK:-ishigaki_cab}
 config=signoff/$block.toml
 jobs=${SIGNOFF_JOBS:-4}
-record=()
-[ "${RECORD:-0}" = 1 ] && record=(--record)
+run_options=()
+[ "${RECORD:-0}" = 1 ] && run_options=(--record)
+[ "${RELEASE:-0}" = 1 ] && run_options+=(--release)
 passed=0
 failed=0
 failures=()
@@ -36,11 +38,34 @@ step() {
   fi
 }
 
+# Memory in use on the machine, sampled each minute while the command runs
+memory_log=build/signoff/$block.memory.csv
+command_run() {
+  mkdir -p build/signoff
+  echo "seconds,used_mb" > "$memory_log"
+  local start=$SECONDS
+  (
+    while sleep 60; do
+      used=$(awk '/^MemTotal/ {total = $2} /^MemAvailable/ {free = $2} END {printf "%d", (total - free) / 1024}' /proc/meminfo)
+      echo "$((SECONDS - start)),$used" >> "$memory_log"
+    done
+  ) &
+  local sampler=$!
+  signoff run "$config" -j "$jobs" --out build/signoff/$block "${run_options[@]}"
+  local status=$?
+  kill "$sampler" 2>/dev/null
+  wait "$sampler" 2>/dev/null
+  awk -F, -v jobs="$jobs" 'NR > 1 && $2 > peak {peak = $2; at = $1}
+    END {printf "signoff: %d jobs, peak memory in use %.1f GB at %d s of %d samples\n", jobs, peak / 1024, at, NR - 1}' "$memory_log"
+  return $status
+}
+
 if [ "$block" = ishigaki_cab_e112 ]; then
   step layout make e112_gds
   step views make e112_views
-  # The whole run of the derivative takes about five hours; it runs alone.
-  step command signoff run "$config" -j "$jobs" --out build/signoff/$block "${record[@]}"
+  # The whole run of the derivative takes about five hours at four jobs; it
+  # runs alone.
+  step command command_run
   step floorplan make e112_targets
   step route make e112_check_route
   step pins make e112_check_pins
@@ -51,7 +76,7 @@ else
   step layout make gds
   step views make views
   # The whole run takes about 36 GB at four jobs; it runs alone.
-  step command signoff run "$config" -j "$jobs" --out build/signoff/$block "${record[@]}"
+  step command command_run
   step floorplan make targets
   step route make check_route
   step pins make check_pins

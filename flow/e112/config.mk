@@ -39,6 +39,30 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/e112/spare_reserve.tcl
 export PRE_DETAIL_PLACE_TCL         = flow/e112/place_repair.tcl
 
 # ------------------------------------------------------------------------------
+# Hold and setup margins
+# ------------------------------------------------------------------------------
+# Hold repair pads with the LVT delay cells and buffers alone, whose delay
+# grows least from the fast corner to the slow one (flow/hold_cells.tcl).
+export CAB_HOLD_CELLS  = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L \
+                         HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export CAB_HOLD_BARRED = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL
+export PRE_GLOBAL_ROUTE_TCL = flow/hold_cells.tcl
+
+# The ECO stage repairs every end under 6 ps of hold on extracted wires, and
+# the route check read hold 1.0 ps below the sign-off command (run R17), so
+# the repairs on estimated wires aim at the same 6 ps in place of 10. Hold
+# repair keeps 5 ps of setup on the estimate: the command read the H2D Data
+# inputs 3.8 ps below the route check, and that 0.8 ps below global routing.
+export HOLD_SLACK_MARGIN  = 6
+export SETUP_SLACK_MARGIN = 5
+
+# On the routed database, inputs with under 8 ps of setup at the slow corner,
+# twice the 3.8 ps by which the command read the H2D Data inputs below the
+# route check (run R17), get their buffers and delay cells in SLVT where hold
+# keeps the ECO's margin (flow/port_swap.tcl).
+export CAB_ECO_PORT_SETUP = 8
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 # Leaves of the tree are split at 32 clock pins or 40 um of spread. On the
