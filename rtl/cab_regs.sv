@@ -4,6 +4,11 @@
 
 module cab_regs
   import cab_pkg::*;
+#(
+  // The ID register's value, set by the top (the Ishigaki-CAB Interface
+  // Specification, section 6)
+  parameter logic [31:0] ID_VALUE = 32'h1CAB_0100
+)
 (
   input  logic              clk,
   input  logic              rst_n,
@@ -54,7 +59,6 @@ module cab_regs
   // ---------------------------------------------------------------------------
   // Register map
   // ---------------------------------------------------------------------------
-  localparam logic [31:0] ID_VALUE         = 32'h1CAB_0100;
   localparam logic [2:0]  REG_ID           = 3'd0;
   localparam logic [2:0]  REG_CONTROL      = 3'd1;
   localparam logic [2:0]  REG_STATUS       = 3'd2;

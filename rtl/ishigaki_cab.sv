@@ -5,7 +5,11 @@
 module ishigaki_cab
   import cab_pkg::*;
 #(
-  parameter int ENTRIES = cab_pkg::ENTRIES
+  parameter int ENTRIES = cab_pkg::ENTRIES,
+  // ID register: [31:16] block 0x1CAB, [15:8] register map 0x01, [7:0] the
+  // tracker entries above 48 (the Ishigaki-CAB Interface Specification,
+  // section 6). Each top sets its own.
+  parameter logic [31:0] ID_VALUE = 32'h1CAB_0100
 )
 (
   // ---------------------------------------------------------------------------
@@ -500,7 +504,14 @@ module ishigaki_cab
     .*
   );
 
-  cab_regs u_regs (
+  // The ID register's entry field must give this build's tracker.
+  if (ID_VALUE[31:8] != 24'h1CAB_01 || int'(ID_VALUE[7:0]) != ENTRIES - 48) begin : gen_id_check
+    $error("ID_VALUE %h does not give %0d tracker entries", ID_VALUE, ENTRIES);
+  end
+
+  cab_regs #(
+    .ID_VALUE (ID_VALUE)
+  ) u_regs (
     .rst_n       (core_rst_n),
     .apb_rst_n   (apb_rst_n),
     .bist_done   (test_mbist_done),

@@ -13,7 +13,9 @@
   localparam logic [11:0] REG_BIST_RESULT  = 12'h014;
   localparam logic [11:0] REG_BIST_CYCLES  = 12'h018;
   localparam logic [11:0] REG_BIST_INJECT  = 12'h01C;
-  localparam logic [31:0] ID_VALUE         = 32'h1CAB0100;
+
+  // ID: block 0x1CAB, register map 0x01, tracker entries above 48
+  localparam logic [31:0] ID_VALUE         = {16'h1CAB, 8'h01, 8'(ENTRIES - 48)};
 
   localparam int STROBE_FULL    = 0;
   localparam int STROBE_PARTIAL = 1;

@@ -130,8 +130,10 @@ module ishigaki_cab_e112 (
   output logic                 test_mbist_fail
 );
 
+  // The ID register gives the 112 entries: 0x40 above 48.
   ishigaki_cab #(
-    .ENTRIES (112)
+    .ENTRIES  (112),
+    .ID_VALUE (32'h1CAB_0140)
   ) u_bridge (.*);
 
 endmodule
