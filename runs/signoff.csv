@@ -27,11 +27,11 @@ ishigaki_cab_e112,core_area_um2,41738.8
 ishigaki_cab_e112,die_area_um2,42680.8
 ishigaki_cab_e112,excepted_endpoints,282
 ishigaki_cab_e112,exceptions,23
-ishigaki_cab_e112,hold_slack_ns,0.008016
+ishigaki_cab_e112,hold_slack_ns,0.004205
 ishigaki_cab_e112,max_delays_ns,0.833
 ishigaki_cab_e112,period_ns,0.833
-ishigaki_cab_e112,power_mw,162.004
-ishigaki_cab_e112,setup_slack_ns,-0.003227
+ishigaki_cab_e112,power_mw,161.765
+ishigaki_cab_e112,setup_slack_ns,0.014014
 ishigaki_cab_e112,synth_cells,106722
 ishigaki_cab_e112,timed_endpoints,180708
 ishigaki_cab_e112,wire_length_um,1.2211e+06

@@ -9,7 +9,9 @@
 # RTL. Then it writes the hand-off views, runs the sign-off command on the
 # whole design in every mode and corner, and runs the project's own checks.
 # With RECORD=1 the sign-off run writes its figures to runs/signoff.csv, and with
-# RELEASE=1 it applies the release bars, under which no item may stay open.
+# RELEASE=1 it applies the release bars, under which no item may stay open and
+# the figures must lie within 2% of that record. The command writes the record
+# only in a run of its own, so the two are not given together.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,6 +21,10 @@ jobs=${SIGNOFF_JOBS:-4}
 run_options=()
 [ "${RECORD:-0}" = 1 ] && run_options=(--record)
 [ "${RELEASE:-0}" = 1 ] && run_options+=(--release)
+if [ "${#run_options[@]}" -gt 1 ]; then
+  echo "signoff: RECORD=1 and RELEASE=1 go in runs of their own"
+  exit 1
+fi
 passed=0
 failed=0
 failures=()
