@@ -392,6 +392,12 @@ views: $(FINAL_STAMP)
 	cp doc/bist.rst $(if $(filter eco,$(LAYOUT_FROM)),doc/eco.rst) $(VIEWS)/
 	@ls -l $(VIEWS) $(VIEWS)/sdc
 
+# The views against another build of them in OTHER_VIEWS, file by file
+.PHONY: compare_views
+compare_views:
+	@test -n "$(OTHER_VIEWS)" || { echo "compare_views: OTHER_VIEWS names no folder"; exit 1; }
+	scripts/compare_views.sh $(VIEWS) $(OTHER_VIEWS)
+
 # The RTL, bench and model changes of release 1.2.1 stand as one patch on
 # release 1.2 (eco/copy_off.patch, written by make eco_patch). make
 # eco_patch_check applies it to a copy of the base tree's files and compares
@@ -487,6 +493,7 @@ help:
 	@echo "input_classes                         input ports by class in a sign-off run (INPUTS_RUN)"
 	@echo "integration_timing                    hold by kind, recovery and clock arrival of a sign-off run"
 	@echo "views                                 hand-off views of the final layout in build/views"
+	@echo "compare_views                         the views against another build of them (OTHER_VIEWS)"
 	@echo "pins_doc                              doc/pins.rst from the final DEF"
 	@echo "check_pins                            doc/pins.rst against the final DEF"
 	@echo "signoff                               layout, views, the sign-off command and every own check"

@@ -336,3 +336,32 @@ each BIST_INJECT.MACRO value sets its own bit of BIST_RESULT and no other.
 The memory model of the testbench has no faults, so the runs show that a
 fault-free macro passes every element, not which faults the algorithm
 finds.
+
+9. Derivative ``ishigaki_cab_e112``
+===================================
+
+The derivative ``ishigaki_cab_e112`` has the same 29 macros, collars,
+controller and algorithm, so this note applies to it unchanged: the
+register offsets and fields, the software and pin sequences of section 3,
+the arm window, the result bit of each macro, fail injection, resets during
+a run and the test mode. Its tracker of 112 entries holds no macro, and the
+memory BIST does not test the tracker's flip-flops, which scan covers.
+
+The table gives what differs, and the run that measured it.
+
+===============================  ====================  ====================  ==========
+Item                             ``ishigaki_cab``      ``ishigaki_cab_e112`` Run
+===============================  ====================  ====================  ==========
+ID register                      0x1CAB_0100           0x1CAB_0140           ``apb``
+Run length, bridge idle          3,597 cycles          3,597 cycles          ``bist``
+Lines in flight that step 2 of   up to 48              up to 112             \-
+section 3.1 waits for
+Setup of the ``bist`` mode at    +10.2 ps (run R15)    +14.0 ps (run R19)    \-
+SS
+===============================  ====================  ====================  ==========
+
+The run length is the derivative's own ``bist`` bench run (``FIGURE
+bist_cycles``), from the pin and from software as in section 1.2. A start
+is accepted only with the bridge idle on both blocks, so the drain of
+section 3.1 can take longer on the derivative, which holds more lines in
+flight, and the run itself does not.
