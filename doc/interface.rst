@@ -471,7 +471,10 @@ PSLVERR and reads 0.
 ======  ============  ======  ===========================================
 Offset  Name          Access  Fields
 ======  ============  ======  ===========================================
-0x000   ID            RO      0x1CAB0100
+0x000   ID            RO      [31:16] block 0x1CAB, [15:8] register
+                              map 0x01, [7:0] tracker entries above
+                              48: 0x1CAB0100 in ``ishigaki_cab``,
+                              0x1CAB0140 in ``ishigaki_cab_e112``
 0x004   CONTROL       RW      [0] DRAIN: stop accepting AW and AR,
                               [1] COPY_OFF: serve no read from the
                               merge buffer (section 5.5)
@@ -569,6 +572,7 @@ no other CQID.
 Figure                                   ``ishigaki_cab``      ``ishigaki_cab_e112``
 =======================================  ====================  ====================
 Tracker entries, CQIDs                   48, 0 to 47           112, 0 to 111
+ID register                              0x1CAB0100            0x1CAB0140
 Entry life at the 96-cycle bound         about 110 cycles      about 110 cycles
 Lines per 1,000 cycles at the bound      at least 435          at least 980
 Snoop answer, without contention         4 cycles              4 cycles
