@@ -380,7 +380,7 @@ writes from the same final DEF; ``make e112_check_pins`` fails when it no
 longer matches the layout.
 
 At one line a cycle the link layer's credit turnaround binds. Each H2D
-channel has 8 buffers, and the block returns an H2D Rsp or H2D Data credit
+channel has 8 buffers, and the block returns a credit on each H2D channel
 3 cycles after the message reaches its pins. The link layer must therefore
 send the next message on a returned credit within 5 cycles of seeing the
 return, so that the loop closes in 8 cycles. With a turnaround of 6 cycles
@@ -388,24 +388,38 @@ the testbench's workload falls to 889 lines per 1,000 cycles when every
 request is a read. The table gives the loop of each channel at one line a
 cycle.
 
-=============  ==========================  ===========================  ========
-Channel        Block's part                Link layer's limit           Credits
-=============  ==========================  ===========================  ========
-H2D Rsp        3 cycles, pin to return     5 cycles, return to next     8
-                                           message
-H2D Data       3 cycles, pin to return     5 cycles                     8
-H2D Req        with the snoop queue        not binding at the snoop     8
-                                           rate of the workload
-D2H Req        4 cycles, return to next    credits granted less 4       32 in
-               request                     cycles (28 at 32 credits)    the host
-                                                                        model
-=============  ==========================  ===========================  ========
+========  ========================  =========================  =======  ============
+Channel   Block's part              Link layer's limit         Credits  Run
+========  ========================  =========================  =======  ============
+H2D Rsp   3 cycles, pin to return   5 cycles, return to next   8        ``workload``
+                                    message
+H2D Data  3 cycles, pin to return   5 cycles                   8        ``workload``
+H2D Req   3 cycles, pin to return   5 cycles                   8        ``workload``
+          with the snoop queue
+          empty
+D2H Data  7 cycles, return to next  credits granted less 7     8        ``workload``
+          message                   cycles (1 at 8 credits)
+D2H Req   4 cycles, return to next  credits granted less 4     32       ``snoop``,
+          request                   cycles (28 at 32 credits)           traced
+========  ========================  =========================  =======  ============
 
-The H2D Req credit returns when its snoop leaves the snoop queue, so its
-loop grows with that queue, and the workload sends no snoops. The D2H
-figures are those of the testbench's host, which grants 32 credits a
-channel and returns each one cycle after the message. The block's part on
-D2H Data is about 7 cycles, read from the RTL and not timed by the bench.
+The ``workload`` run times the first four rows in the bench of each block,
+and they are the same at 48 and 112 entries. Its third phase holds every
+loop at one message a cycle: full-line writes whose pulls come 16 cycles
+after the request, 8 D2H Data credits each returned one cycle after its
+message, and a snoop a cycle to lines that the block does not hold. Both
+benches measure 1,000 D2H Data messages and 1,000 snoops per 1,000 cycles
+there.
+
+The H2D Req credit returns when its snoop leaves the snoop queue, so the 3
+cycles hold while that queue is empty. A snoop that waits in the queue, for
+a D2H Rsp credit or for the data of a GO-M line, keeps its credit until it
+leaves. The block's part on D2H Data runs from a credit return on the pins
+to the message that spends it, while pull or forward data waits in the
+block, and every run of the bench fails when such a return is spent more
+than 7 cycles later. The D2H Req figure is read from a trace of the
+``snoop`` run. Outside that phase the bench's host grants 32 credits on
+each D2H channel, so neither D2H loop binds there.
 
 10. Estimates and Open Items
 ============================

@@ -497,6 +497,9 @@
     $display("run %s: %0d cycles, %0d bursts completed, %0d R beats, %0d B, host requests RdCurr %0d RdOwn %0d ItoMWr %0d DirtyEvict %0d, %0d snoops",
              name, now, model.bursts_done, u_axi.r_count, u_axi.b_count, u_host.requests[D2H_RDCURR], u_host.requests[D2H_RDOWN],
              u_host.requests[D2H_ITOMWR], u_host.requests[D2H_DIRTYEVICT], u_host.snoops_sent);
+    if (u_host.run_spend_count > 0)
+      $display("run %s: D2H Data credits spent at most %0d cycles after their return with data waiting, over %0d returns",
+               name, u_host.run_spend_max, u_host.run_spend_count);
     if (errors == 0)
       $display("BENCH PASS");
     else
