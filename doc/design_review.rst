@@ -668,3 +668,58 @@ clock-pin finding of release 1.2 that it must not repeat, are below.
        the complement of the first's addresses, which catch three
        survivors of the derivative's mutant draw. ``model/`` is unchanged.
      - every bench run on both blocks; bench figures of row 48
+   * - 54
+     - The derivative's H2D Data port registers miss setup at SS by 3.2 ps
+       and the snoop input class keeps 0.3 ps (run R18). Input paths get
+       no reconvergence credit, so hold repair pads each H2D Data input
+       with two to five RVT buffers, whose delay at SS is 1.9 times that
+       at FF, and the worst path keeps 23.7 ps of hold at FF.
+     - high
+     - Hold repair pads with the LVT delay cells and buffers (ratio 1.70
+       to 1.78), aims at 6 ps of hold on estimated wires and keeps 5 ps of
+       setup, and the ECO stage sets the buffers of inputs under 8 ps of
+       setup to SLVT where hold keeps its margin. No constraint changed.
+       H2D Data reads +14.0 ps at SS, H2D Req +20.1 ps, and the whole
+       design +14.0 ps, against +13.2 ps in the route check (run R19).
+     - route check; sign-off command's slack (runs R19 and R20);
+       ``make e112_input_classes``
+   * - 55
+     - The derivative carries 7,882 hold cells, 6% of its cells, at a
+       margin of 10 ps, and 3,143 of them pad input ports.
+     - medium
+     - The changes of row 54 leave 5,745 (364.6 um2 against 660.2 um2):
+       864 on H2D inputs, 462 on other inputs, 1,618 on scan links, 131
+       at macro inputs and 2,670 on internal paths. Power on the
+       derivative's window is 161.8 mW (162.0 before). The scan and
+       internal cells pad skew between clock leaves, which is unchanged.
+     - ``make e112_hold_cells`` (run R19)
+   * - 56
+     - The derivative's whole sign-off run takes 5 h 35 min at four jobs,
+       with two jobs idle for three hours while the shift mode's audit
+       waits for func and bist (run R18).
+     - medium
+     - ``make e112_signoff`` runs the command at eight jobs and samples
+       the machine's memory each minute; run R20 gives its time and peak.
+     - run R20
+   * - 57
+     - The ID register reads 0x1CAB_0100 in both blocks, so software on
+       the tile cannot tell the derivative from ``ishigaki_cab``.
+     - medium
+     - The top sets the value: [31:16] block 0x1CAB, [15:8] register map
+       0x01, [7:0] the tracker entries above 48, with an elaboration check
+       against the entry count. The derivative reads 0x1CAB_0140, and
+       ``ishigaki_cab`` keeps 0x1CAB_0100 and its synthesized netlist's
+       MD5. This is the derivative's one RTL change after its freeze.
+     - ``apb`` on both blocks (ID read from each top's entry count)
+   * - 58
+     - The integration notes give credit loops of 8 cycles, but no bench
+       run timed the block's share of the H2D Req or the D2H Data loop.
+     - medium
+     - A third ``workload`` phase holds every loop at one message a cycle.
+       Both blocks measure H2D Req at 3 cycles from pin to return with the
+       snoop queue empty, D2H Data at 7 cycles from return to message,
+       loops of 8, and 1,000 snoops and messages per 1,000 cycles. A
+       credit returned one cycle late failed both at a loop of 9 and 889
+       per 1,000. A snoop that waits in the queue keeps its credit longer,
+       and that case is not bounded.
+     - ``workload`` on both blocks; every run for D2H Data

@@ -178,8 +178,23 @@ Area            660.2 um2       364.6 um2       \-
 The port classes lost most, because their hold need comes from the
 derates and the margin rather than from skew. The scan and internal
 classes need their cells for the tree's skew between leaves, which this
-run does not change. Power on the derivative's window moved from 162.0 to
-161.8 mW (runs R18 and R19).
+run does not change. The table gives the sign-off command's power on the
+derivative's window (4,504 to 6,170 ns of ``workload``) before and after.
+
+===================  ===========  ===========
+Component            R18 (mW)     R19 (mW)
+===================  ===========  ===========
+Total                162.0        161.8
+Logic                13.2         12.0
+Flip-flops           24.7         24.8
+Clock network        12.7         13.6
+Macros               111.5        111.5
+Leakage, within      3.9          3.9
+the rows above
+===================  ===========  ===========
+
+The logic, where the hold cells count, fell by 1.2 mW, and the clock
+network rose by 0.9 mW with the new tree.
 
 5. Checks and Views
 ===================
