@@ -349,16 +349,16 @@ memory BIST does not test the tracker's flip-flops, which scan covers.
 
 The table gives what differs, and the run that measured it.
 
-===============================  ====================  ====================  ==========
-Item                             ``ishigaki_cab``      ``ishigaki_cab_e112`` Run
-===============================  ====================  ====================  ==========
-ID register                      0x1CAB_0100           0x1CAB_0140           ``apb``
-Run length, bridge idle          3,597 cycles          3,597 cycles          ``bist``
-Lines in flight that step 2 of   up to 48              up to 112             \-
+===============================  ====================  =======================  ==========
+Item                             ``ishigaki_cab``      ``ishigaki_cab_e112``    Run
+===============================  ====================  =======================  ==========
+ID register                      0x1CAB_0100           0x1CAB_0140              ``apb``
+Run length, bridge idle          3,597 cycles          3,597 cycles             ``bist``
+Lines in flight that step 2 of   up to 48              up to 112                \-
 section 3.1 waits for
-Setup of the ``bist`` mode at    +10.2 ps (run R15)    +14.0 ps (run R19)    \-
+Setup of the ``bist`` mode at    +10.2 ps (run R15)    +14.0 ps (run R20)       \-
 SS
-===============================  ====================  ====================  ==========
+===============================  ====================  =======================  ==========
 
 The run length is the derivative's own ``bist`` bench run (``FIGURE
 bist_cycles``), from the pin and from software as in section 1.2. A start

@@ -699,7 +699,10 @@ clock-pin finding of release 1.2 that it must not repeat, are below.
        waits for func and bist (run R18).
      - medium
      - ``make e112_signoff`` runs the command at eight jobs and samples
-       the machine's memory each minute; run R20 gives its time and peak.
+       the machine's memory each minute. At eight jobs the audit traces
+       the three modes at once, and the whole command took 3 h 26 min
+       with a peak of 32.7 GB in use, 7 minutes in (run R20). The audit
+       is one job a mode, so more jobs would not shorten it.
      - run R20
    * - 57
      - The ID register reads 0x1CAB_0100 in both blocks, so software on

@@ -366,18 +366,104 @@ it no longer matches the layout.
 9. Derivative ``ishigaki_cab_e112``
 ===================================
 
+9.1 Block
+---------
+
 The derivative ``ishigaki_cab_e112`` has 112 tracker entries and returns
 one line a cycle against a host at the 96-cycle bound. Its ports, pin
 edges, pin order by interface, clocks, resets, modes, port budgets, BIST
-and scan chains are those of ``ishigaki_cab``. Its outline is 292.194 x
-146.070 um, so its pin positions follow the longer edges and differ from
-those of ``ishigaki_cab``. Its CQIDs run from 0 to 111. Its layout is in
-its first full pass (run R17) and is not signed off. Its views are
-written by ``make e112_views`` from that pass, and the figures of sections
-2 to 8 are those of ``ishigaki_cab``. Its pin positions are in
+and scan chains are those of ``ishigaki_cab``, and sections 2 to 8 apply
+to it except for the figures below. Its outline is 292.194 x 146.070 um,
+so its pin positions follow the longer edges and differ from those of
+``ishigaki_cab``. Its CQIDs run from 0 to 111. Its pin positions are in
 Ishigaki-CAB: Pin Order of ishigaki_cab_e112, which ``make e112_pins_doc``
-writes from the same final DEF; ``make e112_check_pins`` fails when it no
-longer matches the layout.
+writes from the final DEF; ``make e112_check_pins`` fails when it no
+longer matches the layout. Its views are written by ``make e112_views``
+from the signed-off layout, that of run R19 (final DEF
+``d4e6362fe4e1c03c4dfef282542be264``), whose whole sign-off run with the
+release bars is run R20.
+
+The ID register reads 0x1CAB0140, which gives its 112 entries (48 +
+0x40), where ``ishigaki_cab`` reads 0x1CAB0100 (Interface Specification,
+section 6). Software on the tile tells the two blocks apart by it.
+
+9.2 Clocks
+----------
+
+The table gives the clock arrival from the ``clk`` pin to the registers of
+the derivative at each corner, taken as in section 4.1 over its 27,153
+registers on ``clk`` in func and its 58 register-file clock pins (``make
+e112_integration_timing`` on the timing sessions of run R19), and the
+sign-off command's port skew, the spread of the port registers' arrival
+about their mean, against its bar of 41.65 ps (run R20).
+
+======  =================  ==================  ===================  ===============
+Corner  Mean arrival (ps)  Registers (ps)      Register files (ps)  Port skew (ps)
+======  =================  ==================  ===================  ===============
+SS      366.9              350.5 to 425.9      324.2 to 367.5       18.3
+TT      273.0              260.7 to 311.9      239.9 to 276.0       13.7
+FF      220.1              207.9 to 248.6      192.6 to 224.9       11.6
+======  =================  ==================  ===================  ===============
+
+The derivative's tree is about 50 ps longer than that of ``ishigaki_cab``
+at SS (314.6 ps in run R13), since its die is 12% wider and taller and its
+leaves are split at 32 pins.
+
+9.3 Port timing and hold margin
+-------------------------------
+
+The port budgets, drivers and loads are those of section 5. The table
+gives the worst hold slack by kind of path in func, as section 6 gives it
+for ``ishigaki_cab`` (run R19, ``make e112_integration_timing``).
+
+==============================  ==========  ==========  ==========
+Path                            SS          TT          FF
+==============================  ==========  ==========  ==========
+input port to register          +18.6 ps    +13.2 ps    +4.4 ps
+register to register            +17.1 ps    +12.2 ps    +4.2 ps
+register to output port         +88.1 ps    +62.5 ps    +45.9 ps
+register-file input             +80.7 ps    +38.9 ps    +13.7 ps
+==============================  ==========  ==========  ==========
+
+A timing of the tile should expect about 4 ps of hold margin at the
+derivative's inputs at FF, about 1 ps less than at ``ishigaki_cab``. The worst
+input is an H2D Data port register, and the worst register-to-register
+path a scan link. Setup at SS is +14.0 ps in func and bist; the reset
+recovery at SS is +523.5 ps for ``rst_n`` and +831.7 ps for ``presetn``.
+
+9.4 Power and drop
+------------------
+
+The sign-off command's power of the derivative uses the activity of its own
+``workload`` run in its power window, from 4,504 to 6,170 ns, at 997 lines
+per 1,000 cycles, in func at the typical corner (run R19, again in run
+R20). The register files' power comes from their view and the
+specification's 1.5 mW per macro, so every figure is an estimate.
+
+=======================  ==========
+Component                Power (mW)
+=======================  ==========
+Total                    161.8
+Macros (29)              111.5
+Flip-flops               24.8
+Clock network            13.6
+Logic                    12.0
+Leakage, in the rows     3.9
+above
+=======================  ==========
+
+At 0.70 V the total draws about 231 mA on each rail of one copy. The static
+drop of the block's share of 1.5% per rail (section 3.2) is below.
+
+=======  ====================  ======  =======
+Rail     Block drop            Limit   Run
+=======  ====================  ======  =======
+VDD      0.63% (4.39 mV)       1.5%    R20
+VSS      0.75% (5.27 mV)       1.5%    R20
+=======  ====================  ======  =======
+
+9.5 Credit loops
+----------------
 
 At one line a cycle the link layer's credit turnaround binds. Each H2D
 channel has 8 buffers, and the block returns a credit on each H2D channel

@@ -726,7 +726,9 @@ spreads into the band between the macro rows. The reach from the
 112-entry layout of run R06, 204.7 um, by the floorplan check.
 
 The derivative's RTL is frozen as of its first full pass (run R17), with
-no change to the RTL of ``ishigaki_cab``. Its outline is fixed from the
+no change to the RTL of ``ishigaki_cab``. The one change after it sets the
+ID register's value from each top, and keeps the 48-entry netlist (Design
+Review, row 57). Its outline is fixed from the
 trial netlist by the rule of section 9 (``make e112_outline``): 15,674.5
 um2 of cells, 1,983.8 um2 more for the scan flops that replace its 27,213
 flip-flops, and 8,146.0 um2 of macros, which at 62% need a core of

@@ -43,4 +43,5 @@ R16  d046fee  112 e112   placement  -4.6      -0.01     -           -         - 
 R17  d046fee  112 e112   GDS        -3.2 so   -0.01 so  +8.0 FF so  19        0    122,682 placed  19,896         ``r17_e112_first_pass.rst``
 R18  0ca0985  112 e112   sign-off   -3.2 so   -0.01 so  +8.0 FF so  19        0    122,682 placed  19,896 so      ``r18_e112_signoff_run.rst``
 R19  3a92c3f  112 e112   GDS        +14.0 so  0 so      +4.2 FF so  83        0    121,817 placed  19,642 so      ``r19_e112_closure.rst``
+R20  a0f1159  112 e112   release    +14.0 so  0 so      +4.2 FF so  83        0    121,817 placed  19,642 so      ``r20_e112_release.rst``
 ===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================
