@@ -118,12 +118,15 @@ module cab_axi_front
   logic [2:0]            aw_size;
   logic [1:0]            aw_burst;
 
+  logic aw_block;
+  logic w_block;
+
   cab_skid_buffer #(
     .WIDTH (AX_W)
   ) u_aw_port (
     .clk       (clk),
     .rst_n     (rst_n),
-    .block     (drain),
+    .block     (aw_block),
     .in_valid  (axi_awvalid),
     .in_ready  (axi_awready),
     .in_data   ({axi_awid, axi_awaddr[ADDR_W-1:6], axi_awlen, axi_awsize, axi_awburst}),
@@ -169,7 +172,7 @@ module cab_axi_front
   ) u_w_port (
     .clk       (clk),
     .rst_n     (rst_n),
-    .block     (1'b0),
+    .block     (w_block),
     .in_valid  (axi_wvalid),
     .in_ready  (axi_wready),
     .in_data   ({axi_wdata, axi_wstrb}),
@@ -177,6 +180,57 @@ module cab_axi_front
     .out_ready (w_take),
     .out_data  ({w_data, w_strb})
   );
+
+  // ===========================================================================
+  // R0: W beats owed under drain
+  // ===========================================================================
+  // owed counts the W beats that AW bursts taken at the port still need, less
+  // the beats taken at the W port, so it is negative while beats wait ahead
+  // of their AW. Under drain the W port takes only beats that are owed, and
+  // the AW port only the AW of beats taken ahead, so every burst and beat
+  // handed over completes and the front end empties. A burst is counted in
+  // the cycle after its handshake, so a second AW waits for that count.
+  localparam int OWED_W = 11;
+
+  logic                     aw_handshake;
+  logic                     w_handshake;
+  logic                     aw_counted;
+  logic [7:0]               aw_counted_len;
+  logic signed [OWED_W-1:0] owed;
+  logic signed [OWED_W-1:0] owed_base;
+  logic                     owed_none;
+  logic                     owed_one;
+  logic                     owed_ahead;
+  logic                     w_open_next;
+  logic                     aw_open_next;
+
+  assign aw_handshake = axi_awvalid && axi_awready;
+  assign w_handshake  = axi_wvalid && axi_wready;
+  assign owed_base    = owed + (aw_counted ? OWED_W'(aw_counted_len) + 1'b1 : '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_counted <= 1'b0;
+      owed       <= '0;
+    end else begin
+      aw_counted <= aw_handshake;
+      owed       <= owed_base - OWED_W'(w_handshake);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aw_counted_len <= axi_awlen;
+  end
+
+  // The port readies are registered, so the count after this cycle's W
+  // handshake decides; the compares come before the handshake's select.
+  assign owed_none    = owed_base <= 0;
+  assign owed_one     = owed_base <= 1;
+  assign owed_ahead   = owed_base < 0;
+  assign w_open_next  = w_handshake ? !owed_one : !owed_none;
+  assign aw_open_next = (w_handshake ? owed_none : owed_ahead) && !aw_handshake;
+  assign w_block      = drain && !w_open_next;
+  assign aw_block     = drain && !aw_open_next;
 
   // ===========================================================================
   // R1: acceptance
@@ -452,6 +506,10 @@ module cab_axi_front
 
   write_last_flag : assert property (
     @(posedge clk) disable iff (!rst_n) !split_write_valid || split_write_last == (split_write_left == '0)
+  );
+
+  owed_in_range : assert property (
+    @(posedge clk) disable iff (!rst_n) owed >= -2 && owed <= 768
   );
 
   read_run_reserved : assert property (
