@@ -18,9 +18,9 @@ export FLOW_HOME
 # .sum file holds their checksums and is rewritten only when they differ, so a
 # touched file that did not change starts nothing.
 
-# Two blocks are built from one RTL: ishigaki_cab (48 tracker entries,
-# release 1.2.1) and the full-rate derivative ishigaki_cab_e112, whose top in
-# rtl/e112 sets 112 entries. BLOCK picks one; the e112_ targets below run any
+# Two blocks are built from one RTL: ishigaki_cab (48 tracker entries) and
+# the full-rate derivative ishigaki_cab_e112, whose top in rtl/e112 sets 112
+# entries. BLOCK picks one; the e112_ targets below run any
 # target for the derivative.
 BLOCK ?= ishigaki_cab
 
@@ -45,7 +45,6 @@ BLOCK_FLOW    := $(sort $(wildcard flow/e112/*.tcl))
 
 # The derivative's top sets its own entry count.
 ENTRIES       :=
-LAYOUT_FROM   := rtl
 else
 $(error BLOCK must be ishigaki_cab or ishigaki_cab_e112)
 endif
@@ -144,96 +143,14 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.sum
 	python3 scripts/gds_stamps.py $(RESULTS)/6_final.gds
 	cp $< $@
 
-# ==============================================================================
-# Release 1.2.1: metal-only ECO on release 1.2
-# ==============================================================================
-# The layout of release 1.2.1 is that of release 1.2, rebuilt from its commit
-# in a clean clone and checked against the final DEF's checksum in its run
-# record, with CONTROL.COPY_OFF wired from spare cells by eco/copy_off.tcl.
-# Synthesis of the present RTL still runs, since equivalence and the sign-off
-# command compare the ECO's netlist with it. LAYOUT_FROM=rtl runs the whole
-# flow on the present RTL instead, as for a release with new base layers.
-LAYOUT_FROM ?= eco
-
-BASE_COMMIT  := 488e33514c77fd711f103cc2f5cadba8b769a6ae
-BASE_RECORD  := runs/r13_release_spares.rst
-BASE_MD5     ?= $(shell sed -n 's/^.*final DEF MD5 *``\([0-9a-f]\{32\}\)``.*$$/\1/p' $(BASE_RECORD))
-BASE_TREE    := build/base/source
-BASE_RESULTS := $(BASE_TREE)/build/flow/results/asap7/ishigaki_cab/base
-BASE_LOGS    := $(BASE_TREE)/build/flow/logs/asap7/ishigaki_cab/base
-
-INPUTS_base      := $(BASE_RECORD)
-SETTINGS_base    := $(BASE_COMMIT) $(BASE_MD5)
-INPUTS_copy_off  := $(BASE_RECORD) eco/copy_off.tcl scripts/gds_stamps.py $(FLOW_SETUP)
-SETTINGS_copy_off := $(BASE_COMMIT)
-
-$(STAMPS)/copy_off.sum: $(STAMPS)/base.done $(STAMPS)/synth.done
-
-# The base is built by its own Makefile in its own tree, with nothing of this
-# make call's settings but the thread count.
-$(STAMPS)/base.done: $(STAMPS)/base.sum
-	@test -n "$(BASE_MD5)" || { echo "base: no final DEF MD5 in $(BASE_RECORD)"; exit 1; }
-	git cat-file -e $(BASE_COMMIT)^{commit} || { echo "base: commit $(BASE_COMMIT) is not in this clone"; exit 1; }
-	rm -rf $(BASE_TREE) && mkdir -p $(dir $(BASE_TREE))
-	git clone --quiet --no-checkout . $(BASE_TREE)
-	git -C $(BASE_TREE) checkout --quiet $(BASE_COMMIT)
-	mkdir -p $(BASE_TREE)/build
-	cd $(BASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) gds NUM_CORES=$(NUM_CORES) \
-	  > ../gds.log 2>&1 || { tail -30 ../gds.log; exit 1; }
-	@md5=$$(md5sum < $(BASE_RESULTS)/6_final.def | cut -c1-32); \
-	  echo "base: final DEF MD5 $$md5, run record $(BASE_MD5)"; test "$$md5" = "$(BASE_MD5)"
-	cp $< $@
-
-# The ECO writes the final database as the flow's 6_1_fill, and the flow's
-# final report and GDS merge take it from there. The placed design, its
-# placement log and the base's SDC are the base's, unchanged.
-$(STAMPS)/copy_off.done: $(STAMPS)/copy_off.sum
-	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
-	cp $(BASE_RESULTS)/3_place.odb $(BASE_RESULTS)/3_place.def $(BASE_RESULTS)/3_place.sdc \
-	   $(BASE_RESULTS)/5_route.sdc $(RESULTS)/
-	cp $(BASE_LOGS)/3_3_place_gp.log $(LOGS)/
-	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
-	. $(OBJECTS)/vars.sh && CAB_BASE_DB=$(BASE_RESULTS)/6_final.odb CAB_DB_OUT=$(RESULTS)/6_1_fill.odb \
-	  CAB_ECO_LIST=$(RESULTS)/eco_spares.txt CAB_ECO_NETS=$(RESULTS)/eco_nets.txt \
-	  CAB_DRC_REPORT=$(REPORTS)/5_5_copy_off_drc.rpt \
-	  $(LAYOUT) eco/copy_off.tcl > $(LOGS)/5_5_copy_off.log 2>&1 || { tail -20 $(LOGS)/5_5_copy_off.log; exit 1; }
-	grep 'FLW-097' $(LOGS)/5_5_copy_off.log
-	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
-	$(FLOW) do-6_final.sdc do-6_report
-	$(FLOW) do-gds
-	python3 scripts/gds_stamps.py $(RESULTS)/6_final.gds
-	cp $< $@
-
-.PHONY: synth floorplan place cts route eco gds base copy_off
+.PHONY: synth floorplan place cts route eco gds
 synth:     $(STAMPS)/synth.done
-
-ifeq ($(LAYOUT_FROM),rtl)
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
 gds:       $(STAMPS)/gds.done
-
-FINAL_STAMP  := $(STAMPS)/gds.done
-PLACED_STAMP := $(STAMPS)/place.done
-ROUTED_STAMP := $(STAMPS)/eco.done
-ROUTED_DB    := $(RESULTS)/5_route.odb
-else
-base:      $(STAMPS)/base.done
-copy_off:  $(STAMPS)/copy_off.done
-gds:       $(STAMPS)/copy_off.done
-
-floorplan place cts route eco:
-	@echo "$@: the layout of release 1.2.1 is the ECO on release 1.2 (make gds);" \
-	      "LAYOUT_FROM=rtl runs the flow on the RTL"
-	@exit 1
-
-FINAL_STAMP  := $(STAMPS)/copy_off.done
-PLACED_STAMP := $(STAMPS)/copy_off.done
-ROUTED_STAMP := $(STAMPS)/copy_off.done
-ROUTED_DB    := $(RESULTS)/6_final.odb
-endif
 
 # ------------------------------------------------------------------------------
 # Outline at RTL freeze
@@ -252,21 +169,18 @@ outline: $(STAMPS)/synth.done
 # ------------------------------------------------------------------------------
 # Picture, floorplan targets and route check
 # ------------------------------------------------------------------------------
-# The picture shows the final layout, with the spares and nets of the ECO in
-# red.
 .PHONY: picture targets check_route
-picture: $(FINAL_STAMP)
+picture: $(STAMPS)/gds.done
 	QT_QPA_PLATFORM=offscreen CAB_RESULTS=$(RESULTS) CAB_PICTURE=$(REPORTS)/layout.png \
-	  CAB_ECO_SPARES=$(SPARE_USED) CAB_ECO_NETS=$(if $(SPARE_USED),$(RESULTS)/eco_nets.txt) \
 	  openroad -no_init -gui -exit scripts/picture.tcl
 	@echo "picture: $(REPORTS)/layout.png"
 
-# The spare cells are counted in the final layout, or in SPARE_DB. Those that
-# the ECO has used are listed by it, and counted apart.
+# The spare cells are counted in the final layout, or in SPARE_DB. SPARE_USED
+# names a list of spares that a functional ECO has used, counted apart.
 SPARE_CLUSTERS := $(if $(filter ishigaki_cab,$(BLOCK)),50,79)
 SPARE_REACH    := 25
 SPARE_DB       ?= $(RESULTS)/6_final.odb
-SPARE_USED     ?= $(if $(filter eco,$(LAYOUT_FROM)),$(RESULTS)/eco_spares.txt)
+SPARE_USED     ?=
 
 # The derivative holds the reach from the h2d_req_addr pins to every snoop
 # search copy (um) in the placed design, or in PLACED_DB; ishigaki_cab has
@@ -276,7 +190,7 @@ SPARE_USED     ?= $(if $(filter eco,$(LAYOUT_FROM)),$(RESULTS)/eco_spares.txt)
 SNOOP_REACH := $(if $(filter ishigaki_cab,$(BLOCK)),,204.7)
 PLACED_DB   ?= $(RESULTS)/3_place.odb
 
-targets: $(PLACED_STAMP) $(FINAL_STAMP)
+targets: $(STAMPS)/place.done $(STAMPS)/gds.done
 	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
 	. $(OBJECTS)/vars.sh && status=0 && \
 	  { CAB_DB=$(PLACED_DB) CAB_SNOOP_REACH=$(SNOOP_REACH) $(LAYOUT) scripts/check_floorplan.tcl || status=1; } && \
@@ -287,10 +201,10 @@ targets: $(PLACED_STAMP) $(FINAL_STAMP)
 # every mode; what signoff/pending lists is reported and passes.
 MODES := func bist shift
 
-check_route: $(ROUTED_STAMP)
+check_route: $(STAMPS)/eco.done
 	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
 	. $(OBJECTS)/vars.sh && status=0 && for mode in $(MODES); do \
-	  CAB_DB=$(ROUTED_DB) CAB_MODE=$$mode CAB_ROUTING_CHECKS=$$([ $$mode = func ] && echo 1 || echo 0) \
+	  CAB_DB=$(RESULTS)/5_route.odb CAB_MODE=$$mode CAB_ROUTING_CHECKS=$$([ $$mode = func ] && echo 1 || echo 0) \
 	    $(LAYOUT) scripts/check_route.tcl || status=1; done; exit $$status
 
 # Hold by kind of path, reset recovery and clock arrival on clk of a finished
@@ -316,29 +230,6 @@ integration_timing:
 	  log=$(INTEG_LOGS)/$${mode}_$$corner.log; \
 	  CAB_RUN=$(INTEG_RUN) CAB_MODE=$$mode CAB_CORNER=$$corner $(INTEG_TIMER) scripts/integration_timing.tcl > $$log 2>&1; \
 	  grep '^INTEG' $$log; grep -qx 'INTEG DONE' $$log || { tail -3 $$log; status=1; }; done; done; exit $$status
-
-# The ECO's new paths, the new register and its clock leaf in a finished
-# sign-off run, on OpenROAD's timer as above, one session for each corner and
-# mode: setup at SS, hold at FF, slew at each. A run of release 1.2 reads the
-# same leaf before the ECO, with the ECO's nets absent.
-ECO_RUN     ?= $(INTEG_RUN)
-ECO_MODES   ?= func bist shift
-ECO_CORNERS ?= SS TT FF
-ECO_NETS    ?= $(RESULTS)/eco_nets.txt
-ECO_FLOP    := spare_c18_sdff_0
-ECO_LEAF_OF := u_regs.drain_control$$_SDFFE_PP0P_/CLK
-ECO_LOGS    ?= $(CHECKS)/eco_timing
-
-.PHONY: eco_timing
-eco_timing:
-	@mkdir -p $(ECO_LOGS)
-	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
-	. $(OBJECTS)/vars.sh && status=0 && for corner in $(ECO_CORNERS); do for mode in $(ECO_MODES); do \
-	  log=$(ECO_LOGS)/$${mode}_$$corner.log; \
-	  CAB_RUN=$(ECO_RUN) CAB_MODE=$$mode CAB_CORNER=$$corner CAB_ECO_FLOP=$(ECO_FLOP) \
-	    CAB_ECO_NETS="$$(cat $(ECO_NETS))" CAB_LEAF_OF='$(ECO_LEAF_OF)' \
-	    $(INTEG_TIMER) scripts/eco_timing.tcl > $$log 2>&1; \
-	  grep '^ECO' $$log; grep -qx 'ECO DONE' $$log || { tail -3 $$log; status=1; }; done; done; exit $$status
 
 # Hold cells of the final layout by class of path (HOLD_DB reads another
 # database).
@@ -378,7 +269,7 @@ VIEW_LIBS_FF  = $$FAST_LIB_FILES
 VIEW_RUN      = CAB_DB=$(RESULTS)/6_final.odb CAB_VIEWS=$(VIEWS) $(LAYOUT) scripts/write_views.tcl
 
 .PHONY: views
-views: $(FINAL_STAMP)
+views: $(STAMPS)/gds.done
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(LOGS)
 	PRESERVE_PATHS=1 $(FLOW) vars >/dev/null
 	. $(OBJECTS)/vars.sh && CAB_VIEW=layout CAB_LIBS="$(VIEW_LIBS_SS)" $(VIEW_RUN) > $(LOGS)/7_views_layout.log 2>&1
@@ -389,7 +280,7 @@ views: $(FINAL_STAMP)
 	. $(OBJECTS)/vars.sh && CAB_VIEW=timing CAB_CORNER=FF CAB_LIBS="$(VIEW_LIBS_FF)" $(VIEW_RUN) > $(LOGS)/7_views_FF.log 2>&1
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(BLOCK).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(BLOCK).v
-	cp doc/bist.rst $(if $(filter eco,$(LAYOUT_FROM)),doc/eco.rst) $(VIEWS)/
+	cp doc/bist.rst $(VIEWS)/
 	@ls -l $(VIEWS) $(VIEWS)/sdc
 
 # The views against another build of them in OTHER_VIEWS, file by file
@@ -397,63 +288,6 @@ views: $(FINAL_STAMP)
 compare_views:
 	@test -n "$(OTHER_VIEWS)" || { echo "compare_views: OTHER_VIEWS names no folder"; exit 1; }
 	scripts/compare_views.sh $(VIEWS) $(OTHER_VIEWS)
-
-# The RTL, bench and model changes of release 1.2.1 stand as one patch on
-# release 1.2 (eco/copy_off.patch, written by make eco_patch). make
-# eco_patch_check applies it to a copy of the base tree's files and compares
-# the result with release 1.2.1's rtl/, tb/ and model/, taken from its
-# commit. The checkout's own files have moved on since (the derivative's top
-# and bench); its 48-entry netlist is held to release 1.2.1 by the
-# equivalence proof and by release_check.
-RELEASE_COMMIT  := 5fc8ea366639ee33d1d9773c5462e6901f190306
-RELEASE_RECORD  := runs/r15_release_copy_off.rst
-ECO_PATCH       := eco/copy_off.patch
-ECO_PATCH_TREES := rtl tb model
-ECO_PATCH_WORK  := build/eco_patch
-
-.PHONY: eco_patch eco_patch_check release_check
-eco_patch:
-	{ echo "# Generated by make eco_patch: git diff $(BASE_COMMIT) $(RELEASE_COMMIT) -- $(ECO_PATCH_TREES)"; \
-	  git diff $(BASE_COMMIT) $(RELEASE_COMMIT) -- $(ECO_PATCH_TREES); } > $(ECO_PATCH)
-
-eco_patch_check: $(STAMPS)/base.done
-	git cat-file -e $(RELEASE_COMMIT)^{commit} || { echo "eco_patch_check: commit $(RELEASE_COMMIT) is not in this clone"; exit 1; }
-	rm -rf $(ECO_PATCH_WORK) && mkdir -p $(ECO_PATCH_WORK)/patched $(ECO_PATCH_WORK)/release
-	cp -r $(addprefix $(BASE_TREE)/,$(ECO_PATCH_TREES)) $(ECO_PATCH_WORK)/patched/
-	patch --quiet --batch -d $(ECO_PATCH_WORK)/patched -p1 < $(ECO_PATCH)
-	git archive $(RELEASE_COMMIT) $(ECO_PATCH_TREES) | tar -x -C $(ECO_PATCH_WORK)/release
-	for tree in $(ECO_PATCH_TREES); do diff -r $(ECO_PATCH_WORK)/patched/$$tree $(ECO_PATCH_WORK)/release/$$tree || exit 1; done
-	@echo "eco_patch_check: release 1.2 with $(ECO_PATCH) equals release 1.2.1's $(ECO_PATCH_TREES) ($(RELEASE_COMMIT))"
-
-# The final DEF and GDS of release 1.2.1, byte for byte those of its sign-off
-# run, whose record gives their checksums.
-RELEASE_DEF_MD5 ?= $(shell sed -n 's/^.*final DEF MD5 *``\([0-9a-f]\{32\}\)``.*$$/\1/p' $(RELEASE_RECORD))
-RELEASE_GDS_MD5 ?= $(shell sed -n 's/^.*final GDS MD5 *``\([0-9a-f]\{32\}\)``.*$$/\1/p' $(RELEASE_RECORD))
-
-release_check: $(FINAL_STAMP)
-	@test -n "$(RELEASE_DEF_MD5)" -a -n "$(RELEASE_GDS_MD5)" || { echo "release_check: no checksums in $(RELEASE_RECORD)"; exit 1; }
-	@def=$$(md5sum < $(RESULTS)/6_final.def | cut -c1-32); gds=$$(md5sum < $(RESULTS)/6_final.gds | cut -c1-32); \
-	  echo "release_check: final DEF MD5 $$def, run record $(RELEASE_DEF_MD5)"; \
-	  echo "release_check: final GDS MD5 $$gds, run record $(RELEASE_GDS_MD5)"; \
-	  test "$$def" = "$(RELEASE_DEF_MD5)" -a "$$gds" = "$(RELEASE_GDS_MD5)"
-
-# Release 1.2.1 against its base: every placed cell the same, and only the
-# routing layers M1 to M7 and vias V1 to V6 (GDS numbers) may differ. The
-# views of the base are written in its own tree, for comparing with these.
-GDS_ROUTING := 19/0,21/0,20/0,25/0,30/0,35/0,40/0,45/0,50/0,55/0,60/0,65/0,70/0
-GDS_BASE    ?= $(BASE_RESULTS)/6_final.gds
-GDS_CHANGED ?= $(RESULTS)/6_final.gds
-
-.PHONY: gds_layers base_views
-gds_layers: $(FINAL_STAMP)
-	@mkdir -p $(CHECKS)
-	$${PYTHON_EXE:-python3} scripts/gds_layers.py $(GDS_BASE) $(GDS_CHANGED) --routing $(GDS_ROUTING) \
-	  | tee $(CHECKS)/gds_layers.log
-
-base_views: $(STAMPS)/base.done
-	cd $(BASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) views NUM_CORES=$(NUM_CORES) \
-	  > ../views.log 2>&1 || { tail -30 ../views.log; exit 1; }
-	@echo "base_views: $(BASE_TREE)/build/views"
 
 # The pin order document is written from the final DEF alone, so a finished
 # layout in another BUILD is read without running any stage. Each block has
@@ -482,12 +316,10 @@ e112_%:
 help:
 	@echo "Targets build ishigaki_cab; e112_TARGET builds the same target for ishigaki_cab_e112."
 	@echo "synth                                 synthesis of the RTL"
-	@echo "gds                                   release 1.2.1: the base rebuilt, then the COPY_OFF ECO"
-	@echo "floorplan place cts route gds         with LAYOUT_FROM=rtl, the layout flow on the RTL"
+	@echo "floorplan place cts route eco gds     the layout flow on the RTL, stage by stage"
 	@echo "outline                               outline of the synthesized netlist by the RTL freeze rule"
 	@echo "picture                               PNG of the latest layout"
 	@echo "targets                               floorplan targets of the placed design, spares of the final one"
-	@echo "eco                                   with LAYOUT_FROM=rtl, hold ECO on the routed database"
 	@echo "check_route                           router rules, wiring and slack of the routed design"
 	@echo "hold_cells                            hold cells of the final layout by class of path"
 	@echo "input_classes                         input ports by class in a sign-off run (INPUTS_RUN)"
@@ -503,13 +335,6 @@ help:
 	@echo "copy_off_check                        COPY_OFF assertion and bench against faults of the new logic"
 	@echo "scan_sim                              shift through every scan chain of the final netlist"
 	@echo "equiv                                 final netlist proved equal to the RTL, scan held off"
-	@echo "base                                  release 1.2 rebuilt from its commit in build/base"
-	@echo "copy_off                              the COPY_OFF ECO on the base (make gds runs both)"
-	@echo "gds_layers                            final GDS against the base's, cell references and layers"
-	@echo "eco_timing                            ECO paths and the register block's clock leaf of a sign-off run"
-	@echo "base_views                            hand-off views of the base, in its own tree"
-	@echo "eco_patch eco_patch_check             RTL and bench patch on release 1.2, and its check"
-	@echo "release_check                         final DEF and GDS against release 1.2.1's checksums"
 
 # ==============================================================================
 # Checks
@@ -591,9 +416,9 @@ scan_sim:
 # starts one. EQUIV_NETLIST names another netlist, and EQUIV_RTL another RTL
 # folder, such as the one that a netlist was built from. EQUIV_RENAME pairs
 # an instance of the netlist with a register of the synthesized RTL by name,
-# as NETLIST_INSTANCE=REGISTER words: the ECO's COPY_OFF register is the
-# spare flop that holds it.
-EQUIV_RENAME ?= $(if $(filter eco,$(LAYOUT_FROM)),spare_c18_sdff_0=u_regs.copy_off$$_SDFFE_PP0P_)
+# as NETLIST_INSTANCE=REGISTER words, for a register that a functional ECO
+# has put on a spare flop.
+EQUIV_RENAME ?=
 include tools/equiv.mk
 include tools/sim.mk
 

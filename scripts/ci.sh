@@ -25,7 +25,7 @@ step() {
 }
 
 # ------------------------------------------------------------------------------
-# ishigaki_cab, release 1.2.1
+# ishigaki_cab
 # ------------------------------------------------------------------------------
 config=signoff/ishigaki_cab.toml
 placed=build/flow/results/asap7/ishigaki_cab/base/3_place.def
@@ -36,11 +36,8 @@ step xcheck make xcheck
 step clock_gate make clock_gate_check
 step copy_off make copy_off_check
 
-# Release 1.2 rebuilt from its commit and checked against its final DEF's
-# checksum, then the COPY_OFF ECO on it, to the GDS, which must be release
-# 1.2.1's byte for byte
+# The whole flow from the RTL, to the GDS
 step layout make gds
-step release make release_check
 
 # Checks on the layout
 if [ -f "$placed" ]; then
@@ -54,8 +51,6 @@ step route make check_route
 step pins make check_pins
 step scan make scan_sim
 step equiv make equiv
-step gds_layers make gds_layers
-step eco_patch make eco_patch_check
 
 # ------------------------------------------------------------------------------
 # ishigaki_cab_e112, the full-rate derivative

@@ -2,12 +2,11 @@
 # ==============================================================================
 # signoff.sh : the whole sign-off of one block, outside CI
 # ==============================================================================
-# Rebuilds the layout to GDS from the committed files (each stage runs again
-# where its inputs' content changed; from a clean checkout, all of them):
-# for ishigaki_cab, release 1.2 from its commit and then the COPY_OFF ECO on
-# it; for ishigaki_cab_e112 (BLOCK=ishigaki_cab_e112), the whole flow from the
-# RTL. Then it writes the hand-off views, runs the sign-off command on the
-# whole design in every mode and corner, and runs the project's own checks.
+# Rebuilds the layout of ishigaki_cab, or of ishigaki_cab_e112 with
+# BLOCK=ishigaki_cab_e112, from the RTL to GDS (each stage runs again where
+# its inputs' content changed; from a clean checkout, all of them). Then it
+# writes the hand-off views, runs the sign-off command on the whole design in
+# every mode and corner, and runs the project's own checks.
 # With RECORD=1 the sign-off run writes its figures to runs/signoff.csv, and with
 # RELEASE=1 it applies the release bars, under which no item may stay open and
 # the figures must lie within 2% of that record. The command writes the record
@@ -69,8 +68,8 @@ command_run() {
 if [ "$block" = ishigaki_cab_e112 ]; then
   step layout make e112_gds
   step views make e112_views
-  # The whole run of the derivative takes about five hours at four jobs; it
-  # runs alone.
+  # The whole run of the derivative takes about three and a half hours at
+  # eight jobs and up to 33 GB.
   step command command_run
   step floorplan make e112_targets
   step route make e112_check_route
@@ -91,10 +90,6 @@ else
   step clock_gate make clock_gate_check
   step copy_off make copy_off_check
   step equiv make equiv
-  step release make release_check
-  step gds_layers make gds_layers
-  step eco_patch make eco_patch_check
-  step eco_timing make eco_timing
 fi
 
 echo

@@ -20,37 +20,6 @@ def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------------------
-# Metal-only ECO of release 1.2.1
-# ------------------------------------------------------------------------------
-# The layout is release 1.2's, rebuilt from its commit by make base, with
-# CONTROL.COPY_OFF wired from spare cells. The ECO may change the signal
-# layers M1 to M7 and the vias V1 to V6 between them. The check holds the
-# layers that it names unchanged, so it names the rest of the metal stack,
-# V7 to M9, which the block leaves to the tile. files.synth above is the
-# synthesized release 1.2.1 RTL.
-[frozen]
-start  = "build/base/source/build/flow/results/asap7/ishigaki_cab/base/6_final.def"
-keep   = ["ports", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9", "V9"]
-reason = "release 1.2.1 changes release 1.2 in metal alone; its base layers, ports, pins and outline are kept"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 [[mode]]
