@@ -82,7 +82,7 @@
       "+test=reissue",
       "+test=order",
       "+test=errors",
-      "+test=apb",
+      "+test=apb,drain",
       "+test=bist",
       "+test=reset_core,reset_apb",
       "+test=random",

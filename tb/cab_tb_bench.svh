@@ -550,6 +550,7 @@
         "reset_apb":   test_reset_apb();
         "random":      test_random();
         "copy_off":    test_copy_off();
+        "drain":       test_drain();
         default:       fail($sformatf("no test named %s", tests[t]));
       endcase
     finish_run(name);
