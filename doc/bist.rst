@@ -90,7 +90,10 @@ The BIST registers lie in the block's APB register map, which the
 Ishigaki-CAB Interface Specification gives in full (section 6). Every
 register is 32 bits wide, and bits not listed read 0. Every register resets
 to 0 with the core reset. With the core running, an access takes 6 ``pclk``
-cycles from its setup phase to PREADY (printed by the ``apb`` run).
+cycles, the setup cycle included (printed by the ``apb`` run). An access
+whose setup cycle ends at one of the first four rising edges of ``pclk``
+after ``presetn`` rises has PREADY at the tenth, or one later if ``presetn``
+rises close to an edge, so it takes 7 to 10 cycles.
 
 ======  ============  ======  ==============================================
 Offset  Name          Access  Fields
@@ -111,8 +114,9 @@ The status fields and the BIST outputs have the meanings below.
 =====================  ==================================================
 Output or field        Meaning
 =====================  ==================================================
-STATUS.IDLE            DRAIN is set and no line, burst, snoop or credit
-                       is held; a run or a core reset is then clean
+STATUS.IDLE            DRAIN is set and no line, burst, W beat, snoop or
+                       credit is held; a run or a core reset is then
+                       clean
 STATUS.BIST_BUSY       a run is armed or in progress
 STATUS.BIST_DONE       same as ``test_mbist_done``: the last run has
                        completed
@@ -131,9 +135,9 @@ BIST_CYCLES            cycles from the accepted start; during a run it
 -----------------
 
 A start is accepted only while no run is in progress and the bridge is idle,
-meaning that the tracker is empty and no AXI burst is outstanding. Any other
-start is ignored and leaves no trace. The sequence below makes the bridge
-idle first.
+meaning that the tracker is empty and no AXI burst is outstanding or held in
+the front end, W beats taken ahead of their AW included. Any other start is
+ignored and leaves no trace. The sequence below makes the bridge idle first.
 
 ====  ============================================================
 Step  Action
@@ -180,14 +184,21 @@ AXI port, 375 ps in and out, in the modes ``func`` and ``bist``.
 --------------
 
 An accepted start sets STATUS.BIST_BUSY and stops the acceptance of AW and
-AR bursts, as CONTROL.DRAIN does. It clears ``test_mbist_done``,
-``test_mbist_fail`` and BIST_CYCLES. The collars stay on the functional side
-for an arm window of 8 cycles, so that a burst accepted in the cycles before
-the stop has reached the tracker or the status. The controller then waits
-until the bridge is idle again, switches every collar to the BIST side and
-clears the fail flags with its first operation. Time spent waiting is
-counted in BIST_CYCLES. AW and AR stay stopped until the run ends, whatever
-CONTROL.DRAIN holds.
+AR bursts as CONTROL.DRAIN does (Ishigaki-CAB Interface Specification,
+section 3.4). AW and AR are refused from the third rising edge of ``clk``
+after the one that accepts the start, which for the pin is the edge after
+the one that first samples ``test_mbist_start`` at 1 (measured by the
+``drain`` run). The start clears
+``test_mbist_done``, ``test_mbist_fail`` and BIST_CYCLES. The collars stay on
+the functional side for an arm window of 8 cycles, so that a burst accepted
+in the cycles before the stop has reached the tracker or the status, and
+the window lasts until the bridge is idle again (section 3.1). The
+controller then switches every collar to the BIST side and clears the fail
+flags with its first operation. Time spent waiting is counted in
+BIST_CYCLES. AW, AR and W then stay stopped until the run ends, whatever
+CONTROL.DRAIN holds. While DRAIN is set or a run is armed, the master takes
+the R beats and B of accepted bursts without waiting for another AW or AR to
+be accepted.
 
 4. Results
 ==========
@@ -271,7 +282,8 @@ write of BIST_INJECT          takes effect at once (section 5)
 write of CONTROL              allowed; AW and AR stay stopped until the run
                               ends whatever DRAIN holds; COPY_OFF takes the
                               written value at once
-AXI AW or AR offered          not accepted until the run ends
+AXI AW or AR offered          not accepted until the run ends (section
+                              3.3)
 ============================  ================================================
 
 7. Test Mode
@@ -329,10 +341,12 @@ written during it (3.1, 6)                         every macro; CONTROL reads 0x
 
 Some statements rest on the RTL alone, without a run that shows them:
 BIST_CYCLES stopping at 65,535 (the testbench's watchdog ends any run that
-waits that long), the exclusion of the functional side while
-``test_mbist_en`` is 1, and the assignment of each bit to its instance,
-which the testbench cannot see since it drives only the ports. The injection walk shows that
-each BIST_INJECT.MACRO value sets its own bit of BIST_RESULT and no other.
+waits that long), the access time just after ``presetn`` (section 2), the
+exclusion of
+the functional side while ``test_mbist_en`` is 1, and the assignment of
+each bit to its instance, which the testbench cannot see since it drives
+only the ports. The injection walk shows that each BIST_INJECT.MACRO value
+sets its own bit of BIST_RESULT and no other.
 The memory model of the testbench has no faults, so the runs show that a
 fault-free macro passes every element, not which faults the algorithm
 finds.

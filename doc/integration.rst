@@ -209,10 +209,10 @@ in section 7. Either can be applied alone.
 
 ``rst_n`` must also reset the link layer's CXL.cache credit and message
 state, and the two should be released together. After release the block
-counts D2H credit returns from its first cycle out of reset and returns its
-8 credits of each H2D channel from 16 cycles after its release. The link
-layer must start to return its D2H credits a fixed number of cycles after
-its own release, more than the largest skew between the two releases,
+counts D2H credit returns and returns its 8 credits of each H2D channel
+from the edges that the Interface Specification gives in section 7.1. The
+link layer must start to return its D2H credits a fixed number of cycles
+after its own release, more than the largest skew between the two releases,
 because a return that arrives while the block is in reset is lost. The
 ``reset_core`` run of the testbench releases the link layer one cycle
 before and one cycle after ``rst_n`` and checks both orders.
@@ -467,9 +467,10 @@ VSS      0.75% (5.27 mV)       1.5%    R20
 
 At one line a cycle the link layer's credit turnaround binds. Each H2D
 channel has 8 buffers, and the block returns a credit on each H2D channel
-3 cycles after the message reaches its pins. The link layer must therefore
-send the next message on a returned credit within 5 cycles of seeing the
-return, so that the loop closes in 8 cycles. With a turnaround of 6 cycles
+3 cycles after the message reaches its pins, with cycles counted as in the
+Interface Specification, section 2.5. The link layer must therefore send
+the next message on a returned credit within 5 cycles of seeing the return,
+so that the loop closes in 8 cycles. With a turnaround of 6 cycles
 the testbench's workload falls to 889 lines per 1,000 cycles when every
 request is a read. The table gives the loop of each channel at one line a
 cycle.
@@ -505,7 +506,8 @@ to the message that spends it, while pull or forward data waits in the
 block, and every run of the bench fails when such a return is spent more
 than 7 cycles later. The D2H Req figure is read from a trace of the
 ``snoop`` run. Outside that phase the bench's host grants 32 credits on
-each D2H channel, so neither D2H loop binds there.
+each D2H channel, so neither D2H loop binds there. The link layer grants at
+most 255 credits on each D2H channel, the count that the block holds.
 
 10. Estimates and Open Items
 ============================

@@ -165,6 +165,11 @@ Group                           Clock   Input and output delay
 ``test_mbist_en`` are not timed against a clock edge. The resets are
 asynchronous and the test pins are static within a mode.
 
+Cycles from an input to an output are counted from the rising edge of
+``clk`` that samples the input to the first one that samples the output,
+that is from the cycle in which the input is at the pins to the cycle in
+which the output is.
+
 3. AXI Behaviour
 ================
 
@@ -172,8 +177,9 @@ asynchronous and the test pins are static within a mode.
 --------------------
 
 An INCR burst with AxSIZE = 6 is served. Each beat is one line, and beat k
-of a burst is the line at AxADDR[51:6] + k. The lines of a burst are issued
-to the host in beat order. Address bits 5:0 are ignored.
+of a burst is the line at AxADDR[51:6] + k. The lines of a burst enter the
+tracker in beat order, and the order of their requests to the host is free
+(section 5.4). Address bits 5:0 are ignored.
 
 A write line whose 64 strobes are all set is a full-line write. It is sent as
 ItoMWr and its data follows the host's GO_WritePull. Any other write line,
@@ -192,10 +198,12 @@ and a write burst are not ordered with respect to each other, whatever their
 IDs.
 
 B is sent for a write burst when every line of it has its GO and, for a
-partial write, its merge. BRESP is SLVERR when any line of the burst met an
-error (section 4.4), else OKAY. RRESP is given per beat in the same way.
-EXOKAY is never returned, so an exclusive access (AxLOCK = 1) is served as a
-normal access and reported as a failed exclusive.
+partial write, its merge. A partial write line whose GO has an error state
+counts toward its burst's B at that GO, with SLVERR, before its data
+arrives. BRESP is SLVERR when any line of the burst met an error (section
+4.4), else OKAY. RRESP is given per beat in the same way. EXOKAY is never
+returned, so an exclusive access (AxLOCK = 1) is served as a normal access
+and reported as a failed exclusive.
 
 3.3 Unsupported bursts
 ----------------------
@@ -205,20 +213,32 @@ AxADDR[11:6] + AxLEN exceeds 63, so that it would cross a 4 KB boundary. An
 unsupported burst is accepted and answered in its ID order with no host
 traffic. A read gets AxLEN + 1 beats of zero data with RRESP = SLVERR. A
 write's AxLEN + 1 beats are taken and dropped, and then one B with SLVERR is
-sent. ERROR.UNSUPPORTED is set.
+sent. ERROR.UNSUPPORTED is set no later than the burst's last R beat or its
+B.
 
 3.4 Acceptance
 --------------
 
-The block accepts an AR burst only when it can reserve a read order-queue
+AW and AR are taken into two-place port registers at their handshake. An AR
+burst leaves its port register only when it can reserve a read order-queue
 word and AxLEN + 1 ROB slots, and an AW burst only when it can reserve a
-write order-queue word. Up to 128 read bursts, 128 write bursts and 256 read
-lines can be outstanding. W beats are accepted into a skid buffer
-independently of AW. A read burst that waits for ROB slots never stops write
-lines, and a write line that waits for its W beat never stops read lines, so
-the R channel can be held by the master without stopping writes. While
-CONTROL.DRAIN is set, or while the memory BIST runs, no AW or AR is
-accepted, and accepted bursts complete.
+write order-queue word. An order-queue word is freed once the burst's last R
+beat or its B has entered the R or B output queue, each of which holds five,
+and a ROB slot once its R beat has been taken. A master can therefore see up
+to 135 read bursts, 135 write bursts and 384 read lines taken and not yet
+answered, of which 256 lines hold ROB slots. W beats are taken independently
+of AW, up to two ahead of their AW. A read burst that waits for ROB slots
+never stops write lines, and a write line that waits for its W beat never
+stops read lines, so the R channel can be held by the master without
+stopping writes.
+
+While CONTROL.DRAIN is set, or while a memory BIST run is armed or in
+progress, no AR is accepted, W beats are taken only as far as accepted AW
+bursts still need them, and an AW is accepted only when W beats have been
+taken ahead of it. Every burst and beat that the master has handed over then
+completes. While DRAIN is set or a run is armed, the master takes the R
+beats and B of accepted bursts without waiting for another AW or AR to be
+accepted.
 
 4. CXL.cache Behaviour
 ======================
@@ -268,8 +288,9 @@ The block answers every SnpInv, SnpData and SnpCur with one D2H Rsp. With no
 contention the answer leaves four cycles after the snoop reaches the pins,
 and it always leaves within six cycles unless it waits for data of a GO-M
 (below), for a D2H Rsp credit, or for the D2H Data of an earlier forward of
-the same line, or a replayed GO-M snoop goes ahead of it. The answer depends
-on the state of the line's entry.
+the same line, or a GO, data or D2H Data of its line meets its decision (two
+cycles each), or a snoop ahead of it waits, or a replayed GO-M snoop goes
+ahead of it. The answer depends on the state of the line's entry.
 
 =====================================  =========================  =============
 Line state in the block                SnpInv, SnpData            SnpCur
@@ -286,6 +307,11 @@ modified (granted and merged)          RspIFwdM (01111) and data  RspVFwdV
                                                                   (10110) and
                                                                   data
 =====================================  =========================  =============
+
+In a snoop's decision, the data of a granted line counts as merged when it
+reaches the pins two or more cycles before the snoop, and as not yet merged
+when it reaches them later. Where the snoop waits, which of the two its
+decision sees for such later data is free.
 
 Forwarded data is sent on D2H Data with the snoop's UQID, with Poison when
 the line is poisoned, after the D2H Rsp. After RspIHitSE the line is
@@ -307,9 +333,12 @@ A line is an error when it receives GO with an error state, GO_ERR_WritePull,
 or data with GO-Err. Its read beat or its burst's B gets SLVERR, and
 ERROR.GO_ERROR is set. A partial write that is an error is not merged and
 sends no DirtyEvict, and its entry retires once its data has arrived. Data
-with Poison gives a read beat SLVERR and sets ERROR.POISON. For a partial
-write the poisoned line is merged, its B gets SLVERR, and every write-back or
-forward of the line carries Poison.
+with Poison gives a read beat SLVERR and sets ERROR.POISON. An R beat with
+SLVERR for Poison or GO-Err carries the data that the host sent. For a
+partial write the poisoned line is merged, its B gets SLVERR, and every
+write-back or forward of the line carries Poison. Data that the block
+discards after RspIHitSE makes no line an error, and its GO-Err and Poison
+bits still set ERROR.GO_ERROR and ERROR.POISON.
 
 4.5 Credits
 -----------
@@ -318,9 +347,11 @@ Each direction keeps its own buffers, and the sender holds credits for them.
 
 * The block sends a D2H message only while it holds a credit of that
   channel. It counts one credit for each cycle in which ``d2h_*_crd_rtn`` is
-  1, from its first cycle out of reset. It starts with none.
-* The block has 8 buffers on each H2D channel. From 16 cycles after its own
-  reset release it returns its 8 credits of each channel, one a cycle, and it
+  1, from the edge at which it leaves reset (section 7.1). It starts with
+  none. The link layer grants at most 255 credits on each D2H channel, the
+  count that the block holds.
+* The block has 8 buffers on each H2D channel. From the cycle given in
+  section 7.1 it returns its 8 credits of each channel, one a cycle, and it
   then returns one credit for each message that it has consumed. The host
   must never send an H2D message without a credit.
 * The link layer must likewise start to return its D2H credits a fixed
@@ -380,10 +411,10 @@ per ID is kept. Each merge counts once toward B.
 5.4 Credits and order on the channels
 -------------------------------------
 
-When several entries wait for a D2H Req credit, the order between them is
-free. For one entry whose forward and pull are both waiting, the forward's
-D2H Data is sent first. A pull whose data was already selected before the
-snoop's decision leaves first.
+When several entries wait to send a D2H Req, for a credit or for the
+channel, the order between them is free. For one entry whose forward and
+pull are both waiting, the forward's D2H Data is sent first. A pull whose
+data was already selected before the snoop's decision leaves first.
 
 5.5 Reads served from the block
 -------------------------------
@@ -393,10 +424,10 @@ merge buffer, with no host request, when that write line is a full-line
 write without an error, or a partial write that is merged, owned and not
 taken by a snoop, and only while the write's GO_WritePull has not arrived.
 The read returns the write's line, with the host's bytes merged for a
-partial write, and with SLVERR if the line is poisoned. A read that matches
-a write line in any other state waits. It is served by a copy as soon as the
-line reaches a state above, and otherwise sends RdCurr once the write's
-entry has retired.
+partial write, and with SLVERR if the line is poisoned, which sets no ERROR
+bit. A read that matches a write line in any other state waits. It is served
+by a copy as soon as the line reaches a state above, and otherwise sends
+RdCurr once the write's entry has retired.
 
 CONTROL.COPY_OFF turns this service off. At 0, its reset value, the block
 behaves cycle for cycle as it does without the field. At 1, no read is
@@ -463,10 +494,14 @@ APB reset (``presetn``) alone   COPY_OFF keeps its value, since the
 
 The registers are 32 bits wide at word addresses on APB. An access to an
 unmapped address, or with ``apb_paddr[1:0]`` not zero, completes with
-PSLVERR and reads 0. A write changes only the bytes whose strobe is set.
-Every access takes several ``pclk`` cycles, because it crosses to the core
-clock. While the core domain is in reset, every access completes with
-PSLVERR and reads 0.
+PSLVERR and reads 0. A write to a read-only register changes nothing and
+completes without PSLVERR, and a misaligned write changes nothing. A write
+changes only the bytes whose strobe is set. Every access takes several
+``pclk`` cycles, because it crosses to the core clock. While the core domain
+is in reset, every access completes with PSLVERR and reads 0. An access in
+progress when ``rst_n`` falls completes either as without the reset, a read
+returning the value from before the reset, or with PSLVERR and a read value
+of 0. Which of the two happens is free.
 
 ======  ============  ======  ===========================================
 Offset  Name          Access  Fields
@@ -475,9 +510,9 @@ Offset  Name          Access  Fields
                               map 0x01, [7:0] tracker entries above
                               48: 0x1CAB0100 in ``ishigaki_cab``,
                               0x1CAB0140 in ``ishigaki_cab_e112``
-0x004   CONTROL       RW      [0] DRAIN: stop accepting AW and AR,
-                              [1] COPY_OFF: serve no read from the
-                              merge buffer (section 5.5)
+0x004   CONTROL       RW      [0] DRAIN: stop accepting AW and AR
+                              (section 3.4), [1] COPY_OFF: serve no
+                              read from the merge buffer (section 5.5)
 0x008   STATUS        RO      [0] IDLE, [1] BIST_BUSY, [2] BIST_DONE,
                               [3] BIST_FAIL
 0x00C   ERROR         W1C     [0] GO_ERROR, [1] POISON, [2] UNSUPPORTED
@@ -495,9 +530,15 @@ first or from its own copy. COPY_OFF is new in release 1.2.1.
 
 STATUS.IDLE is 1 when DRAIN is set, no burst is outstanding or held in the
 front end, the tracker is empty, no snoop, forward or pull is pending, and
-every H2D credit has been returned. A core reset is then clean for the host.
-The memory BIST and its result bits are described in the Ishigaki-CAB Memory
-BIST Programming Note.
+every H2D credit has been returned. W beats taken ahead of their AW count as
+held in the front end (section 3.4). A core reset is then clean for the
+host. The memory BIST and its result bits are described in the Ishigaki-CAB
+Memory BIST Programming Note.
+
+A host message with an error sets its bit in ERROR at the fourth rising edge
+of ``clk`` after the one that samples it on H2D Rsp (a GO with an error state
+or GO_ERR_WritePull), and at the sixth after the one that samples it on H2D
+Data (GO-Err or Poison).
 
 7. Resets
 =========
@@ -514,11 +555,11 @@ AXI and CXL.cache ports is 0 from the moment the reset is asserted, so no
 transfer is accepted or offered at any edge during reset. All lines in
 flight are lost, so a core reset while STATUS.IDLE is 0 is fatal to
 coherence for the host. ``rst_n`` must also reset the link layer's CXL.cache
-credit and message state. After release, the block counts D2H credit returns
-from its first cycle out of reset and returns its H2D credits from 16 cycles
-after release. The register file is in the core domain and returns to its
-reset values. An AXI transfer offered in the first cycle after release is
-accepted as soon as the block has the resources, which it has at once.
+credit and message state. The block leaves reset at the fourth rising edge
+of ``clk`` after ``rst_n`` rises (one later if ``rst_n`` rises close to an
+edge). From that edge it takes AXI transfers and counts D2H credit returns,
+and 16 cycles later it starts to return H2D credits. The register file is in
+the core domain and returns to its reset values.
 
 7.2 APB reset
 -------------
@@ -555,9 +596,10 @@ mode the APB-domain flops are clocked by ``clk`` through the test clock mux.
 
 A BIST run is started by writing BIST_CONTROL.START or by a rising edge of
 ``test_mbist_start``. A start is ignored while a run is in progress or while
-lines are in flight. ``test_mbist_done`` rises when the run completes and
-stays 1 until the next start or reset. ``test_mbist_fail`` is 1 while done is
-1 if any macro failed.
+the bridge is not idle (Ishigaki-CAB Memory BIST Programming Note, section
+3.1). ``test_mbist_done`` rises when the run completes and stays 1 until the
+next start or reset. ``test_mbist_fail`` is 1 while done is 1 if any macro
+failed.
 
 9. Derivative ``ishigaki_cab_e112``
 ===================================
@@ -573,8 +615,12 @@ Figure                                   ``ishigaki_cab``      ``ishigaki_cab_e1
 =======================================  ====================  ====================
 Tracker entries, CQIDs                   48, 0 to 47           112, 0 to 111
 ID register                              0x1CAB0100            0x1CAB0140
-Entry life at the 96-cycle bound         about 110 cycles      about 110 cycles
-Lines per 1,000 cycles at the bound      at least 435          at least 980
+Entry life at the 96-cycle bound, read   about 108 cycles      about 108 cycles
+Entry life, full-line write              about 111 cycles      about 111 cycles
+Lines per 1,000 cycles at the bound by   500 (1,000 x 48/96),  1,000 (one line a
+the requirements' scaling                not met               cycle)
+Lines per 1,000 cycles at the bound,     at least 435          at least 980
+half reads and half full-line writes
 Snoop answer, without contention         4 cycles              4 cycles
 Snoop answer, with one wait              at most 6 cycles      at most 6 cycles
 H2D credit loop, link layer's part       not binding           at most 5 cycles
@@ -582,9 +628,29 @@ Outline                                  261.360 x 130.680 um  292.194 x 146.070
 Cells synthesized                        74,305                106,722
 =======================================  ====================  ====================
 
+The requirements scale one line a cycle by the tracker entries over 96,
+against a host that answers at its 96-cycle bound, which gives 500 lines
+per 1,000 cycles at 48 entries. ``ishigaki_cab`` does not meet that figure
+in any mix of reads and full-line writes. Its rate is the entries over an
+entry's life, and an entry lives about 108 cycles for a read and about 111
+for a full-line write, which keeps its entry until its pull data has left
+the pins. The table gives the rates of ``ishigaki_cab`` that the
+testbench's ``workload`` run measures at the bound for each mix alone, over
+20,000 cycles after 3,000 to settle, and the Ishigaki-CAB Design Plan,
+section 10, derives them.
+
+====================================  ======================  ===========
+Mix at the 96-cycle bound             Lines per 1,000 cycles  Against 500
+====================================  ======================  ===========
+Full-line writes alone                432                     not met
+Reads alone                           444                     not met
+Half reads and half full-line writes  437                     not met
+====================================  ======================  ===========
+
 At one line a cycle each H2D channel's 8 credits bind. The block returns an
 H2D Rsp or H2D Data credit 3 cycles after the message is at its pins, so
 the link layer must send the next message on a returned credit within 5
-cycles of the return. The testbench measures 1,000 lines per 1,000 cycles
-at the bound on the derivative (``workload``), and the Ishigaki-CAB Design
-Plan, section 11, gives the derivation.
+cycles of the return. The testbench's ``workload`` run measures 1,000
+lines per 1,000 cycles at the bound on the derivative with half reads and
+half full-line writes, and at least 999 for each mix of the table above.
+The Ishigaki-CAB Design Plan, section 11, gives the derivation.

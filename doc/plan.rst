@@ -37,16 +37,19 @@ H2D buffers per channel    8         credits advertised to the link layer
 =========================  ========  =====================================
 
 The descriptor memory holds 128 words indexed by CQID, so E is at most 128.
-A read lives for about 96 host cycles plus 12 internal cycles, so one line a
-cycle would need E of at least 108. E is set instead to bring the block
+A read lives for about 96 host cycles plus 12 internal cycles, and a
+full-line write for about 111, so one line a cycle in every mix of them
+would need E of at least 111. E is set instead to bring the block
 nearest the planned 80,000 placed cells. Each entry costs about 490 cells
 over a fixed part of about 51,000 (74,355 synthesized cells at E = 48 and
 78,298 at E = 56, run R07), and placement adds about 11.5%, so the smallest
 E that the requirements allow, 48, is also the nearest, at about 83,000
-placed cells. The bridge then returns about 0.44 lines a cycle against a
-host that answers at its bound. The throughput figures are derived in
-section 10. The derivative of section 11 has 112 entries and returns one
-line a cycle.
+placed cells. Against a host that answers at its bound the bridge then
+returns about 0.43 lines a cycle with full-line writes alone and about 0.44
+with reads alone. The requirements scale one line a cycle by E/96, which is
+0.5 at E = 48, so the block does not meet that figure in any mix. Section
+10 derives the throughput and gives the measured figures. The derivative of
+section 11 has 112 entries and returns one line a cycle.
 
 2. Units
 ========
@@ -96,15 +99,16 @@ and ``cab_clock_mux``.
 3.1 Acceptance and reservation
 ------------------------------
 
-A burst is accepted on AW or AR only when every resource that its lines will
-need, other than a tracker entry, is reserved at acceptance. An AR burst is
-accepted when the read order queue has a free word and the ROB ring has
-AxLEN + 1 free slots, which are reserved as one run of the ring. An AW burst
-is accepted when the write order queue has a free word. A write line enters
-arbitration only when its W beat is in the skid buffer and a merge-buffer
-slot is free. With these rules a line that waits never holds a resource that
-the other direction needs, so a master that holds RREADY low until its writes
-are accepted cannot deadlock the bridge.
+A burst taken on AW or AR leaves its port register (section 3.3) only when
+every resource that its lines will need, other than a tracker entry, can be
+reserved, and reserves it then. An AR burst leaves it when the read order
+queue has a free word and the ROB ring has AxLEN + 1 free slots, which are
+reserved as one run of the ring. An AW burst leaves it when the write order
+queue has a free word. A write line enters arbitration only when its W beat
+is in the skid buffer and a merge-buffer slot is free. With these rules a
+line that waits never holds a resource that the other direction needs, so a
+master that holds RREADY low until its writes are accepted cannot deadlock
+the bridge while AW and AR are open.
 
 Unsupported bursts (FIXED, WRAP, AxSIZE other than 6, or a burst that crosses
 a 4 KB boundary) take an order-queue word and no other resource. Their W
@@ -462,8 +466,8 @@ most one D2H Data in flight, and its pending flag clears when the data
 reaches the lanes' read register, in the cycle before the port register. Forwards go first, and pulls are picked from a
 rotating start. A pull for a taken line sends Bogus data, read from the
 entry's taken flag at selection. Each D2H channel has a credit counter, which
-counts returns from the first cycle out of reset and is decremented by every
-message sent.
+counts returns from the edge at which the block leaves reset (Interface
+Specification, section 7.1) and is decremented by every message sent.
 
 B completions are registered one cycle after P2 or D4. A full-line write
 completes at its GO_WritePull. A partial write completes when it becomes
@@ -637,27 +641,44 @@ Design Review, row 37). It adds 58 clock gates and keeps the outline.
 10. Throughput
 ==============
 
-Reads and full-line writes each take one round trip and one entry for about
-108 cycles against a host that answers at its 96-cycle bound, so the 48
-entries return at most 48/108, about 444 lines per 1,000 cycles. The bridge
-would return one line a cycle only with E of at least 108. A partial write
-takes two D2H requests, two merge-buffer writes and two round trips, about
-208 cycles of entry life. For a share p of partial lines the rate is at most
-1/(1+p) lines a cycle on D2H Req, and at most 48/(108+100p) on the entries,
-which binds first for every p.
+Reads and full-line writes each take one round trip and one entry. Against
+a host that answers at its 96-cycle bound, a read's entry lives about 108
+cycles, 96 of host latency and about 12 in the block, and a full-line
+write's about 111, because the write keeps its entry until its pull data
+has left the pins. The ``workload`` run with ``+trace`` shows each CQID in
+a new request about 108 cycles after a read and 111 cycles after a
+full-line write. The rate is the entries over the entry life, so the 48
+entries return at most 48/108, about 444 lines per 1,000 cycles, with reads
+alone, 48/111, about 432, with full-line writes alone, and a rate between
+the two with a mix of both. The bridge would return one line a cycle in
+every mix only with E of at least 111.
+
+The requirements scale one line a cycle by the entries over 96, which gives
+500 lines per 1,000 cycles at E = 48. The block does not meet that figure
+in any mix, because its entries live 108 to 111 cycles at the bound and not
+96.
+
+A partial write takes two D2H requests, two merge-buffer writes and two
+round trips, about 208 cycles of entry life. For a share p of partial lines
+the rate is at most 1/(1+p) lines a cycle on D2H Req, and at most
+48/(108+100p) on the entries, which binds first for every p.
 
 A host that answers sooner than its bound shortens the entry life, and the
 rate rises in proportion up to the D2H Req limit.
 
 The throughput is measured by the testbench's ``workload`` run against a
-host that answers every request exactly 96 cycles after it, pin to pin. The
-block completes 437 lines per 1,000 cycles there (``FIGURE
-lines_per_kcycle``), below the 444 of a 108-cycle entry life, because a
-full-line write's entry lives about 111 cycles, until its pull data has
-left the pins. The same run then answers in 20 to 92 cycles and completes
-681 lines per 1,000 cycles (``FIGURE spread_lines_per_kcycle``), and the
-power activity is taken from that window. The ``partial`` run measures 292
-lines per 1,000 cycles at p = 0.49, against the bound of 306.
+host that answers every request exactly 96 cycles after it, pin to pin.
+Its first phase runs half reads and half full-line writes and completes
+437 lines per 1,000 cycles over 4,000 cycles after 800 (``FIGURE
+lines_per_kcycle``), against the specification's figure of at least 435
+for that mix. Its last phase runs each mix alone over 20,000 cycles after
+3,000 to settle and completes 432 lines per 1,000 cycles with full-line
+writes alone, 444 with reads alone and 437 with half of each, so no mix
+meets the requirements' 500. Its second phase answers in 20 to 92 cycles
+and completes 681 lines per 1,000 cycles (``FIGURE
+spread_lines_per_kcycle``), and the power activity is taken from that
+window. The ``partial`` run measures 292 lines per 1,000 cycles at p =
+0.49, against the bound of 306.
 
 11. Derivative ``ishigaki_cab_e112``
 ====================================
@@ -708,8 +729,11 @@ this machine, so 112 entries fit one level, while 128 entries, at about
 Each H2D channel has 8 buffers, so at one message a cycle the credit loop
 through the block and the link layer must close within 8 cycles. The
 block returns an H2D Rsp or H2D Data credit 3 cycles after the message
-reaches its pins: the port register takes the message, the next cycle
-frees its buffer, and the credit return is registered in the cycle after.
+reaches its pins, counted as the Ishigaki-CAB Interface Specification
+counts cycles (section 2.5): the port register takes the message at the
+edge that samples it, the next edge counts its buffer free, the one after
+registers the credit return, and the link layer samples the return at the
+third edge.
 The link layer may therefore take at most 5 cycles from seeing a credit
 return to sending the next message on that credit. The integration notes
 state this limit, and the testbench's host spends each returned credit
