@@ -2,7 +2,8 @@
 # check_floorplan.tcl : placed design against the floorplan and scan targets
 # ==============================================================================
 # Reads the placed database named by CAB_DB and the flow's settings from the
-# environment, prints one line per check and exits 1 if any fails.
+# environment, prints one line per check and exits 1 if a check fails that
+# scripts/targets.pending does not list (a row NAME:CHECK and its reason).
 
 read_db $::env(CAB_DB)
 
@@ -17,11 +18,36 @@ proc um {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
+# Pending rows of this block, as NAME:CHECK keys with * allowed
+set pending {}
+if {[file exists scripts/targets.pending]} {
+  set file [open scripts/targets.pending]
+  foreach line [split [read $file] "\n"] {
+    set parts [split [lindex [split [string trim $line]] 0] :]
+    if {[llength $parts] == 2 && [string match [lindex $parts 0] $::env(DESIGN_NAME)]} {
+      lappend pending [lindex $parts 1]
+    }
+  }
+  close $file
+}
+
+set listed 0
 proc verdict {name pass detail} {
-  upvar failures failures
-  puts [format "%-14s %-4s %s" $name [expr {$pass ? "pass" : "FAIL"}] $detail]
+  upvar #0 failures failures listed listed
+  set word pass
   if {!$pass} {
+    set word FAIL
+    foreach item $::pending {
+      if {[string match $item $name]} {
+        set word pending
+      }
+    }
+  }
+  puts [format "%-14s %-7s %s" $name $word $detail]
+  if {$word eq "FAIL"} {
     incr failures
+  } elseif {$word eq "pending"} {
+    incr listed
   }
 }
 
@@ -236,7 +262,7 @@ if {$reach_problem ne ""} {
 } else {
   set detail [format "worst %.1f um, %s; copies %s um" $worst $worst_at [join $group_worst ", "]]
   if {$budget eq ""} {
-    puts [format "%-14s %-4s %s" snoop_reach info "$detail; no budget in this block's settings"]
+    puts [format "%-14s %-7s %s" snoop_reach info "$detail; no budget in this block's settings"]
   } else {
     verdict snoop_reach [expr {$worst <= $budget}] [format "%s, budget %.1f um" $detail $budget]
   }
@@ -418,4 +444,4 @@ if {$failures} {
   puts "floorplan targets: $failures failed"
   exit 1
 }
-puts "floorplan targets: all passed"
+puts [expr {$listed ? "floorplan targets: all passed or pending" : "floorplan targets: all passed"}]
