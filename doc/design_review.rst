@@ -726,3 +726,29 @@ clock-pin finding of release 1.2 that it must not repeat, are below.
        per 1,000. A snoop that waits in the queue keeps its credit longer,
        and that case is not bounded.
      - ``workload`` on both blocks; every run for D2H Data
+   * - 59
+     - Under CONTROL.DRAIN or a BIST run's stop, the W port kept taking
+       beats while AW was refused. A write offered with AW and W together
+       left two beats in the W port with no AW to take them, so the front
+       end never emptied: STATUS.IDLE stayed 0, a BIST start was ignored,
+       and an accepted start never left its arm window.
+     - high
+     - The front end counts the W beats that accepted AW bursts still
+       need, less the beats taken. Under the stop the W port takes only
+       owed beats, and the AW port only the AW of beats taken ahead of it,
+       so every burst and beat handed over completes. Both blocks are laid
+       out again from the RTL (runs R21 and R22).
+     - ``drain`` on both blocks (17 errors on the front end before the
+       change)
+   * - 60
+     - The requirements scale one line a cycle by the entries over 96,
+       which is 500 lines per 1,000 cycles at 48 entries, while the
+       specification set 435 and named no mix.
+     - medium
+     - Not met, and stated as a miss. An entry lives about 108 cycles
+       for a read and 111 for a full-line write, so ``ishigaki_cab``
+       completes 432 lines per 1,000 cycles with full-line writes alone,
+       444 with reads alone and 437 with half of each. The specification's
+       435 names the half-and-half mix. The derivative meets one line a
+       cycle in every mix (999 to 1,000).
+     - ``workload`` on both blocks (last phase, by mix)

@@ -625,7 +625,7 @@ Snoop answer, without contention         4 cycles              4 cycles
 Snoop answer, with one wait              at most 6 cycles      at most 6 cycles
 H2D credit loop, link layer's part       not binding           at most 5 cycles
 Outline                                  261.360 x 130.680 um  292.194 x 146.070 um
-Cells synthesized                        74,305                106,722
+Cells synthesized                        74,185 (run R21)      107,290 (run R22)
 =======================================  ====================  ====================
 
 The requirements scale one line a cycle by the tracker entries over 96,

@@ -687,21 +687,19 @@ The derivative ``ishigaki_cab_e112`` is a second hardened block for a
 device that needs the full rate. Its top instantiates ``ishigaki_cab``
 with 112 tracker entries and has the same ports, clocks, modes, port
 budgets, macros, BIST, scan plan and power grid. Nothing else in the RTL
-differs, so the RTL of ``ishigaki_cab`` and its synthesized netlist are
-those of release 1.2.1, as its equivalence proof and its DEF and GDS
-checksums show in CI.
+differs but the value of the ID register (Interface Specification, section
+6), and both blocks are laid out from the one RTL by the same flow.
 
 11.1 Size and Rate
 ------------------
 
-The rate is the entries over an entry's life. At 48 entries the block
-completes 437 lines per 1,000 cycles at the host's 96-cycle bound with
-every entry in use, so an entry lives about 110 cycles (48 / 0.437). The
-derivative's pipeline is the same, so 112 entries allow one line a cycle
-with about 2 cycles of headroom, and the bar of 980 lines allows a life of
-114 cycles. No stage may therefore be added to an entry's life, and none to
-the snoop path, whose answer stays at 4 cycles without contention and 6
-with one wait. The table gives the derivative's figures against the
+The rate is the entries over an entry's life, about 108 cycles for a read
+and 111 for a full-line write at the host's 96-cycle bound (section 10).
+The derivative's pipeline is the same, so 112 entries allow one line a
+cycle with 4 cycles of headroom for reads and 1 for full-line writes, and
+the bar of 980 lines allows a life of 114 cycles. No stage may therefore
+be added to an entry's life, and none to the snoop path, whose answer stays
+at 4 cycles without contention and 6 with one wait. The table gives the derivative's figures against the
 estimates that set its size.
 
 =================================  ======================  ==============================
