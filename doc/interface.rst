@@ -498,10 +498,12 @@ PSLVERR and reads 0. A write to a read-only register changes nothing and
 completes without PSLVERR, and a misaligned write changes nothing. A write
 changes only the bytes whose strobe is set. Every access takes several
 ``pclk`` cycles, because it crosses to the core clock. While the core domain
-is in reset, every access completes with PSLVERR and reads 0. An access in
-progress when ``rst_n`` falls completes either as without the reset, a read
-returning the value from before the reset, or with PSLVERR and a read value
-of 0. Which of the two happens is free.
+is in reset, every access completes with PSLVERR and reads 0, and so may
+one that starts within 40 ns of the release, since the APB side learns of
+the release through its own synchronizer. An access in progress when
+``rst_n`` falls completes either as without the reset, a read returning the
+value from before the reset, or with PSLVERR and a read value of 0. Which
+of the two happens is free.
 
 ======  ============  ======  ===========================================
 Offset  Name          Access  Fields
