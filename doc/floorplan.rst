@@ -239,10 +239,10 @@ eight gates and four other loads on one driver left 59.4 ps at TT on its
 far gate (run R12). Leaves with gates are therefore split from 40 um, which
 gives 13 drivers for the 58 gates. The route check reports every clock
 pin in every mode and corner, with the setup and hold of every gate's
-enable. In release 1.2 its worst clock pin at TT is a read-data register
-of ROB lane 5 bank 0 at 52.0 ps, whose gate drives its 64 registers from
-one BUFx16f in the north band, and at SS a register file's rclk at
-65.9 ps (run R12).
+enable. In run R21 its worst clock pin at TT is a read-data register of
+ROB lane 1 bank 0 at 50.2 ps, whose gate drives its 64 registers from one
+BUFx16f under the ROB row, 34 um below the farthest of them, and at SS the
+rclk of lane 3's merge buffer at 65.7 ps.
 
 Once the tree stands, each scan chain keeps its flops, its first and its
 last, but takes them leaf by leaf of the tree, in the order in which the
@@ -333,8 +333,10 @@ and filler then neither move, resize nor remove them.
 
 The floorplan targets (``make targets``) count the spares of the final
 layout by kind and by cluster against this plan, check their ties, status,
-Vt and keep-out, and measure the reach of every kind. The figures of the
-release are in its run record.
+Vt and keep-out, and measure the reach of every kind. In run R21 they
+found the 750 spares of the plan, 0.85% of the 88,586 placed cells, and a
+worst reach of 22.1 um at the sampled sites (an OAI22), or 22.7 um with the
+sampling's bound, against 25 um.
 
 9. Derivative ``ishigaki_cab_e112``
 ===================================
@@ -423,8 +425,11 @@ Copy      Reach (um)   Copy      Reach (um)
 3         118.2        7         191.9
 ========  ===========  ========  ===========
 
-At 48 entries the worst copy lies 139.0 um from its pin, and the check
-reports it without a budget.
+In run R22 the worst copy is copy 4, at 205.8 um from its pin, 1.1 um over
+the budget, and the floorplan check reports it as a pending miss
+(``scripts/targets.pending``). At 48 entries the worst
+copy is copy 6, at 137.4 um from its pin (run R21), and the check reports
+it without a budget.
 
 9.4 Placement and Clock Tree
 ----------------------------

@@ -13,17 +13,11 @@ test enter from the tile on the west edge and from above. The ports and
 registers are specified in the Ishigaki-CAB Interface Specification, and the
 BIST in the Ishigaki-CAB Memory BIST Programming Note.
 
-The figures below that depend on the layout come from run R08, the release
-run of release 1.0, where later releases leave them as they were: the
-outline, the pins, the supply grid and the scan chains are the same in run
-R13, the release run of release 1.2, whose final DEF the pin order check
-compares with the Pin Order document. The static drop, the power, the clock
-arrival, the reset recovery and the hold margin are given for run R13, and
-each figure names its run. Release 1.2.1 (run R15) is release 1.2's layout
-with a metal-only ECO; its static drop and power equal run R13's to the
-figures given, and its setup and hold are given in the Release 1.2.1
-COPY_OFF ECO Note. Figures that rest on the register file's typical-only
-view are estimates and are marked so.
+The figures below that depend on the layout come from run R21, the whole
+sign-off run of ``ishigaki_cab`` laid out from the present RTL, and those
+of the derivative from run R22. Each figure names its run, and figures that
+rest on the register file's typical-only view are estimates and are marked
+so.
 
 2. Placement
 ============
@@ -38,9 +32,9 @@ no cells. The outline is given below.
 ==================  =====================  ======
 Item                Value                  Run
 ==================  =====================  ======
-Die                 261.360 x 130.680 um   R08
-Core                259.200 x 128.520 um   R08
-Margin round core   1.08 um                R08
+Die                 261.360 x 130.680 um   R21
+Core                259.200 x 128.520 um   R21
+Margin round core   1.08 um                R21
 ==================  =====================  ======
 
 The block may be placed in R0 or mirrored about the vertical axis (MY). Both
@@ -66,7 +60,7 @@ not been checked for DRC by this project.
 
 The signal pins are listed in order, with their layer, position and
 interface, in Ishigaki-CAB: Pin Order, which ``make pins_doc`` generates from
-the final DEF. The table summarizes it for run R08.
+the final DEF. The table summarizes it for run R21.
 
 ======  =====  =====  ============================================
 Edge    Pins   Layer  Interfaces, west to east or south to north
@@ -80,25 +74,21 @@ west    122    M4     APB, ``presetn``, ``pclk``, ``clk``,
 ======  =====  =====  ============================================
 
 The west pins lie between y = 56.700 and 68.316 um, with ``clk`` at
-y = 65.340 um (R08).
+y = 65.340 um (R21).
 
 2.4 Spare cells
 ---------------
 
-From release 1.2 the block carries 750 spare cells in 50 clusters for
-metal-only ECOs (run R13). Each cluster holds two SDFHx1, one DFFASRHQNx1,
-two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two inverters, a buffer
-and a tie cell of each polarity, all in regular Vt. Their inputs are tied,
-their outputs are open and they are on no scan chain. They are named
-``spare_cNN_KIND_I`` and appear in the netlist and the views as cells of
-the block, driving nothing. Every standard-cell site lies within 22.0 um of
-a spare of each kind. Their plan is given in the Ishigaki-CAB Floorplan and
-Power Grid document, section 8.
-
-Release 1.2.1 uses nine of them for CONTROL.COPY_OFF: a SDFHx1 of cluster
-18 as the register, four NOR2, three NAND2 and the buffer of cluster 18
-(Ishigaki-CAB Release 1.2.1 COPY_OFF ECO Note). The other 741 stay tied as
-above, and each kind still lies within 22.0 um of every site (run R14).
+The block carries 750 spare cells in 50 clusters for metal-only ECOs (run
+R21). Each cluster holds two SDFHx1, one DFFASRHQNx1, two NAND2, two NOR2,
+an AOI22, an OAI22, an XOR2, two inverters, a buffer and a tie cell of each
+polarity, all in regular Vt. Their inputs are tied, their outputs are open
+and they are on no scan chain. They are named ``spare_cNN_KIND_I`` and
+appear in the netlist and the views as cells of the block, driving nothing.
+Every standard-cell site lies within 22.7 um of a spare of each kind, the
+worst sampled reach of 22.1 um plus the sampling's bound of 0.57 um (run
+R21). Their plan is given in the Ishigaki-CAB Floorplan and Power Grid
+document, section 8.
 
 3. Power
 ========
@@ -108,10 +98,10 @@ above, and each kind still lies within 22.0 um of every site (run R14).
 
 VDD and VSS are straps on M7 that run the full height of the block. They are
 the block's supply pins, and the tile joins them from its M8 and M9 grid.
-The table gives them for run R08.
+The table gives them for run R21.
 
 ============  ===============================================
-Item          Value (R08)
+Item          Value (R21)
 ============  ===============================================
 VDD straps    48, 0.544 um wide, every 5.4 um
 VSS straps    48, 0.544 um wide, every 5.4 um
@@ -133,8 +123,8 @@ between the tile's M8 crossings counts in the tile's share.
 =======  ====================  ======  =======
 Rail     Block drop            Limit   Run
 =======  ====================  ======  =======
-VDD      0.45% (3.15 mV)       1.5%    R13
-VSS      0.78% (5.47 mV)       1.5%    R13
+VDD      0.55% (3.87 mV)       1.5%    R21
+VSS      0.79% (5.53 mV)       1.5%    R21
 =======  ====================  ======  =======
 
 These drops are estimates, since they rest on the macros' power (section
@@ -143,7 +133,7 @@ These drops are estimates, since they rest on the macros' power (section
 3.3 Power on the workload
 -------------------------
 
-The sign-off command's power analysis of run R13 used the activity of the
+The sign-off command's power analysis of run R21 used the activity of the
 ``workload`` run of the testbench (reads and full-line writes on eight IDs)
 in its power window, from 4,582 to 6,248 ns, in the mode ``func`` at the
 typical corner. The register files' power comes only from their typical-only
@@ -153,13 +143,13 @@ estimate. The activity has no glitches.
 =======================  ==========  =====
 Component                Power (mW)  Run
 =======================  ==========  =====
-Total                    126.5       R13
-Macros (29)              90.9        R13
-Clock network            8.6         R13
-Leakage                  3.8         R13
+Total                    126.3       R21
+Macros (29)              90.9        R21
+Clock network            8.4         R21
+Leakage                  3.8         R21
 =======================  ==========  =====
 
-At 0.70 V the total draws about 181 mA on each rail of one copy, so the two
+At 0.70 V the total draws about 180 mA on each rail of one copy, so the two
 copies draw about 361 mA (release 1.0: 388 mA and 777 mA, run R08).
 
 4. Clocks and Resets
@@ -187,16 +177,16 @@ the Liberty views carry in their arcs.
 ======  =================  ==================  ===================  =====
 Corner  Mean arrival (ps)  Registers (ps)      Register files (ps)  Run
 ======  =================  ==================  ===================  =====
-SS      314.6              298.0 to 347.8      302.0 to 334.6       R13
-TT      233.5              219.1 to 257.3      223.6 to 251.0       R13
-FF      187.8              174.1 to 208.3      179.5 to 204.1       R13
+SS      329.6              313.9 to 355.3      318.7 to 339.0       R21
+TT      245.4              231.5 to 268.7      236.0 to 257.8       R21
+FF      198.2              184.2 to 223.2      190.0 to 212.5       R21
 ======  =================  ==================  ===================  =====
 
-The mean and the register range are taken over the 20,045 registers on
+The mean and the register range are taken over the 20,066 registers on
 ``clk`` in func, each midway between its early and its late arrival, and
 the last column over the 58 register-file clock pins, which the mean leaves
 out (``make integration_timing`` on the sign-off run). The sign-off
-command gives the tree a skew of 49.8 ps in run R13. Release 1.1 had means
+command gives the tree a skew of 41.3 ps in run R21. Release 1.1 had means
 of 322, 239 and 191 ps (run R11).
 
 4.2 Resets
@@ -249,8 +239,8 @@ every output drives 4 fF, about three buffer inputs and 10 um of wire.
 ``rst_n`` and ``presetn`` must reach the asynchronous pins of their first
 flip-flops within one core cycle (833 ps): five for ``rst_n`` (its
 synchronizer and the three copies of its output) and two for ``presetn``.
-In run R13 the recovery slack at SS is 383.1 ps for ``rst_n`` and
-830.9 ps for ``presetn`` (``make integration_timing``). Removal is not
+In run R21 the recovery slack at SS is 434.3 ps for ``rst_n`` and
+821.3 ps for ``presetn`` (``make integration_timing``). Removal is not
 timed, because the reset inputs have no hold check. The arcs through the
 reset copies' asynchronous clear to the ready and valid port gates are
 not timed by the sign-off command's settings either.
@@ -265,24 +255,23 @@ timing therefore adds its own driver and load.
 ==============
 
 The block meets hold with a minimum input and output delay of 0 at its mean
-clock arrival. The table gives the worst hold slack of run R15 (release
-1.2.1) in the sign-off command's timing, by kind of path, as ``make
-integration_timing`` prints it. Register to register, register to output
-port and register-file input are those of func. Against run R13 (release
-1.2) the figures moved by 2.0 ps at most.
+clock arrival. The table gives the worst hold slack of run R21 in the
+sign-off command's timing, by kind of path, as ``make integration_timing``
+prints it. Register to register, register to output port and register-file
+input are those of func.
 
 ==============================  ==========  ==========  ==========
-Path (R15)                      SS          TT          FF
+Path (R21)                      SS          TT          FF
 ==============================  ==========  ==========  ==========
-input port to register, func    +22.2 ps    +14.9 ps    +5.2 ps
-input port to register, shift   +21.0 ps    +14.1 ps    +5.9 ps
-register to register            +15.9 ps    +14.9 ps    +10.3 ps
-register to output port         +87.3 ps    +58.3 ps    +42.1 ps
-register-file input             +83.7 ps    +40.3 ps    +14.9 ps
+input port to register, func    +21.8 ps    +12.2 ps    +4.3 ps
+input port to register, shift   +20.1 ps    +13.0 ps    +4.3 ps
+register to register            +21.7 ps    +16.3 ps    +8.3 ps
+register to output port         +87.1 ps    +59.4 ps    +41.6 ps
+register-file input             +87.7 ps    +43.2 ps    +13.9 ps
 ==============================  ==========  ==========  ==========
 
 A flat or hierarchical timing of the tile should therefore expect about
-5 ps of hold margin at the block's inputs at FF. An input that changes
+4 ps of hold margin at the block's inputs at FF. An input that changes
 earlier than the block's mean clock arrival fails hold inside the block, so
 hold at the block's inputs must be met by delay on the tile's side. Paths
 through a register file are estimates, since its view is typical only and
@@ -302,27 +291,24 @@ and ends near the west edge, and shifts on the rising edge.
 ===========================  ==========================================  =====
 Item                         Value                                       Run
 ===========================  ==========================================  =====
-Chains                       12                                          R08
-Length                       1,676 flip-flops in chain 0, 1,675 in the   R08
-                             others
-Inversion                    none in chain 0, chains 1 to 11 invert      R08
-Lockup latch                 one, before the 63 APB flops at the tail    R08
+Chains                       12                                          R21
+Length                       1,677 flip-flops in chains 0 to 9, 1,676    R21
+                             in chains 10 and 11
+Inversion                    chains 0 to 9 invert, chains 10 and 11 do   R21
+                             not
+Lockup latch                 one, before the 63 APB flops at the tail    R21
                              of chain 7 (``scan_lockup_7``)
 ===========================  ==========================================  =====
 
 ``make scan_sim`` shifts through every chain of the final netlist and prints
 each chain's length and whether it inverts the data, as it did for the
-table in run R08. Each scan flip-flop
+table in run R21. Each scan flip-flop
 passes its output on from QN, so a chain with an odd number of flip-flops
 inverts. Only shift is a timed test mode of the constraints.
 
-The COPY_OFF register of release 1.2.1 is a spare flip-flop on no chain.
-Scan can neither set nor observe it, so pattern generation must take it as
-an unknown source. About 30 stuck-at fault sites on 9 cells are then
-untested by scan: the register's pins, the two NOR2 that feed it, and the
-buffer and two gate inputs that it drives (Ishigaki-CAB Release 1.2.1
-COPY_OFF ECO Note, section 6). The chains, their lengths and their
-inversion are those of the table.
+CONTROL.COPY_OFF is held in a synthesized scan flip-flop on chain 6, so
+scan sets and observes it as it does the other control registers (run
+R21).
 
 7.2 Memory BIST
 ---------------
@@ -356,7 +342,6 @@ File                                  Content
                                       clock tree
 ``ishigaki_cab_pins.csv``             pin order, one row a pin
 ``bist.rst``                          the Memory BIST Programming Note
-``eco.rst``                           the Release 1.2.1 COPY_OFF ECO Note
 ====================================  ==============================================
 
 The pin order document, Ishigaki-CAB: Pin Order, is written by
@@ -379,9 +364,8 @@ so its pin positions follow the longer edges and differ from those of
 Ishigaki-CAB: Pin Order of ishigaki_cab_e112, which ``make e112_pins_doc``
 writes from the final DEF; ``make e112_check_pins`` fails when it no
 longer matches the layout. Its views are written by ``make e112_views``
-from the signed-off layout, that of run R19 (final DEF
-``d4e6362fe4e1c03c4dfef282542be264``), whose whole sign-off run with the
-release bars is run R20.
+from its final layout, that of run R22 (final DEF
+``85744b16c87cea407b6a8008b21312cd``).
 
 The ID register reads 0x1CAB0140, which gives its 112 entries (48 +
 0x40), where ``ishigaki_cab`` reads 0x1CAB0100 (Interface Specification,
@@ -391,75 +375,76 @@ section 6). Software on the tile tells the two blocks apart by it.
 ----------
 
 The table gives the clock arrival from the ``clk`` pin to the registers of
-the derivative at each corner, taken as in section 4.1 over its 27,153
+the derivative at each corner, taken as in section 4.1 over its 27,173
 registers on ``clk`` in func and its 58 register-file clock pins (``make
-e112_integration_timing`` on the timing sessions of run R19), and the
-sign-off command's port skew, the spread of the port registers' arrival
-about their mean, against its bar of 41.65 ps (run R20).
+e112_integration_timing`` on run R22), and the sign-off command's port
+skew, the spread of the port registers' arrival about their mean, against
+its bar of 41.65 ps (run R22).
 
 ======  =================  ==================  ===================  ===============
 Corner  Mean arrival (ps)  Registers (ps)      Register files (ps)  Port skew (ps)
 ======  =================  ==================  ===================  ===============
-SS      366.9              350.5 to 425.9      324.2 to 367.5       18.3
-TT      273.0              260.7 to 311.9      239.9 to 276.0       13.7
-FF      220.1              207.9 to 248.6      192.6 to 224.9       11.6
+SS      342.1              321.2 to 414.1      309.2 to 361.5       17.4
+TT      253.7              234.9 to 298.5      231.6 to 267.5       10.9
+FF      204.0              186.3 to 241.0      185.2 to 214.6       10.0
 ======  =================  ==================  ===================  ===============
 
-The derivative's tree is about 50 ps longer than that of ``ishigaki_cab``
-at SS (314.6 ps in run R13), since its die is 12% wider and taller and its
-leaves are split at 32 pins.
+The derivative's mean arrival at SS is 12.5 ps later than that of
+``ishigaki_cab`` (329.6 ps in run R21). Its die is 12% wider and taller,
+and its leaves are split at 32 pins.
 
 9.3 Port timing and hold margin
 -------------------------------
 
 The port budgets, drivers and loads are those of section 5. The table
 gives the worst hold slack by kind of path in func, as section 6 gives it
-for ``ishigaki_cab`` (run R19, ``make e112_integration_timing``).
+for ``ishigaki_cab`` (run R22, ``make e112_integration_timing``).
 
 ==============================  ==========  ==========  ==========
 Path                            SS          TT          FF
 ==============================  ==========  ==========  ==========
-input port to register          +18.6 ps    +13.2 ps    +4.4 ps
-register to register            +17.1 ps    +12.2 ps    +4.2 ps
-register to output port         +88.1 ps    +62.5 ps    +45.9 ps
-register-file input             +80.7 ps    +38.9 ps    +13.7 ps
+input port to register          +19.8 ps    +14.6 ps    +5.7 ps
+register to register            +18.2 ps    +12.4 ps    +7.9 ps
+register to output port         +77.2 ps    +54.0 ps    +38.3 ps
+register-file input             +77.9 ps    +38.4 ps    +14.8 ps
 ==============================  ==========  ==========  ==========
 
-A timing of the tile should expect about 4 ps of hold margin at the
-derivative's inputs at FF, about 1 ps less than at ``ishigaki_cab``. The worst
-input is an H2D Data port register, and the worst register-to-register
-path a scan link. Setup at SS is +14.0 ps in func and bist; the reset
-recovery at SS is +523.5 ps for ``rst_n`` and +831.7 ps for ``presetn``.
+A timing of the tile should expect about 6 ps of hold margin at the
+derivative's inputs at FF, about 1 ps more than at ``ishigaki_cab``. The worst
+input at FF is a register of the AXI W port (``axi_wdata``), and at SS and
+TT the worst hold path is a scan link. Setup at SS is +10.5 ps in func and
+bist. The reset recovery at SS is +424.1 ps for ``rst_n`` and +806.0 ps
+for ``presetn``.
 
 9.4 Power and drop
 ------------------
 
 The sign-off command's power of the derivative uses the activity of its own
 ``workload`` run in its power window, from 4,504 to 6,170 ns, at 997 lines
-per 1,000 cycles, in func at the typical corner (run R19, again in run
-R20). The register files' power comes from their view and the
-specification's 1.5 mW per macro, so every figure is an estimate.
+per 1,000 cycles, in func at the typical corner (run R22). The register
+files' power comes from their view and the specification's 1.5 mW per
+macro, so every figure is an estimate.
 
 =======================  ==========
 Component                Power (mW)
 =======================  ==========
-Total                    161.8
+Total                    160.0
 Macros (29)              111.5
-Flip-flops               24.8
-Clock network            13.6
-Logic                    12.0
+Flip-flops               24.6
+Clock network            11.9
+Logic                    12.1
 Leakage, in the rows     3.9
 above
 =======================  ==========
 
-At 0.70 V the total draws about 231 mA on each rail of one copy. The static
+At 0.70 V the total draws about 229 mA on each rail of one copy. The static
 drop of the block's share of 1.5% per rail (section 3.2) is below.
 
 =======  ====================  ======  =======
 Rail     Block drop            Limit   Run
 =======  ====================  ======  =======
-VDD      0.63% (4.39 mV)       1.5%    R20
-VSS      0.75% (5.27 mV)       1.5%    R20
+VDD      0.82% (5.77 mV)       1.5%    R22
+VSS      0.79% (5.50 mV)       1.5%    R22
 =======  ====================  ======  =======
 
 9.5 Credit loops
