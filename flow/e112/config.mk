@@ -35,8 +35,15 @@ export CAB_DIE_HEIGHT = 146.070
 export CAB_SPARE_SITES              = flow/e112/spare_sites.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/e112/spare_reserve.tcl
 
-# Setup is repaired once before legalizing.
+# Setup is repaired once before legalizing, after the snoop search copies
+# are brought within 201 um of their h2d_req_addr pins
+# (flow/e112/snoop_reach.tcl). The floorplan check's budget is 204.7 um
+# (SNOOP_REACH of the Makefile); the 3.7 um between them is twice the
+# largest move of a copy register by repair's resizing and legalization in
+# run R22 (1.8 um). Without the pull, copy 4 was placed 205.8 um from its
+# pin there.
 export PRE_DETAIL_PLACE_TCL         = flow/e112/place_repair.tcl
+export CAB_SNOOP_PULL               = 201.0
 
 # ------------------------------------------------------------------------------
 # Hold and setup margins

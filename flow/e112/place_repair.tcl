@@ -12,6 +12,10 @@
 # stalled at -41 ps from the same placement, with no cell resized, and two
 # passes reached the margin.
 
+# The snoop search copies are first brought within reach of their pins, so
+# that repair sees their input wires as they will be.
+source flow/e112/snoop_reach.tcl
+
 source flow/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
