@@ -623,8 +623,12 @@ clock-pin finding of release 1.2 that it must not repeat, are below.
        derivative's placement reads 197.1 um (run R16), and a copy moved
        to 280, 90 um failed the check at 219.8 um. The class has +25.6 ps
        of setup at SS placed and +0.4 ps routed (run R17); the rebuilt
-       R06 layout had +31.4 ps with 205.1 um.
-     - floorplan targets (``make e112_targets``); runs R16 and R17
+       R06 layout had +31.4 ps with 205.1 um. Run R22 placed a copy
+       register 205.8 um from its pin, so the placement now pulls every
+       copy register farther than 201 um from its pin toward it before
+       legalizing; run R23 reads 202.3 um.
+     - floorplan targets (``make e112_targets``); runs R16, R17 and
+       R23
    * - 51
      - At one line a cycle with 8 buffers on each H2D channel, a credit
        loop through the block and the link layer of more than 8 cycles

@@ -425,9 +425,19 @@ Copy      Reach (um)   Copy      Reach (um)
 3         118.2        7         191.9
 ========  ===========  ========  ===========
 
-In run R22 the worst copy is copy 4, at 205.8 um from its pin, 1.1 um over
-the budget, and the floorplan check reports it as a pending miss
-(``scripts/targets.pending``). At 48 entries the worst
+The global placer puts each copy beside its loads and holds nothing on
+the input wire, so in run R22 bit 29 of copy 4 was placed 205.8 um from its
+pin, 1.1 um over the budget. The derivative's placement therefore pulls the
+copies toward their pins before repair and legalization
+(``flow/e112/snoop_reach.tcl``): every copy register farther than 201 um
+(``CAB_SNOOP_PULL``) from its pin is moved toward it, first along the
+die's width, to 201 um. The 3.7 um under the budget is twice the largest
+move of a copy register from global placement to the placed design in
+run R22, 1.8 um.
+In run R23 one register of 368 moved, that bit of copy 4, and it was
+placed 202.3 um from its pin. The worst reach of each copy in run R23 was
+155.8, 133.0, 175.9, 179.5, 202.3, 198.5, 179.6 and 131.6 um, copies 0 to
+7 in order. At 48 entries the worst
 copy is copy 6, at 137.4 um from its pin (run R21), and the check reports
 it without a budget.
 

@@ -745,7 +745,9 @@ Grid document, section 9. The tracker keeps the south centre next to the
 H2D Req and D2H Rsp pins, with its transport stage from the north, and
 spreads into the band between the macro rows. The reach from the
 ``h2d_req_addr`` pins to every snoop search copy is held to that of the
-112-entry layout of run R06, 204.7 um, by the floorplan check.
+112-entry layout of run R06, 204.7 um: the placement pulls every copy
+register to within 201 um of its pin before legalizing, and the floorplan
+check holds the placed design to the budget.
 
 The derivative's RTL is frozen as of its first full pass (run R17), with
 no change to the RTL of ``ishigaki_cab``. The one change after it sets the

@@ -15,7 +15,9 @@ the flow of commit 488e335, and its record gives the two before. Runs R14
 and R15 are the metal-only ECO of release 1.2.1 on the layout of run R13,
 so their placed cells are R13's, and the ECO's routing is incremental and
 has no overflow figure. Run R21 lays ``ishigaki_cab`` out from the RTL
-again, with the drain change, and run R22 the derivative. Runs R16 and later marked e112 are the derivative
+again, with the drain change, and run R22 the derivative; run R23 lays the
+derivative out again with its snoop search copies pulled toward their
+pins. Runs R16 and later marked e112 are the derivative
 ``ishigaki_cab_e112``, built from the working tree whose flow files are
 those of the commit given; their "so" figures come from the sign-off
 command's slack check alone. A dash means the
@@ -47,4 +49,5 @@ R19  3a92c3f  112 e112   GDS        +14.0 so  0 so      +4.2 FF so  83        0 
 R20  a0f1159  112 e112   release    +14.0 so  0 so      +4.2 FF so  83        0    121,817 placed  19,642 so      ``r20_e112_release.rst``
 R21  d9ee705  48         sign-off   +15.6 so  0 so      +4.3 FF so  1         0    88,586 placed   13,828 so      ``r21_signoff.rst``
 R22  d9ee705  112 e112   sign-off   +10.5 so  0 so      +5.7 FF so  36        0    129,888 placed  19,610 so      ``r22_e112_signoff.rst``
+R23  c9d4b8f  112 e112   sign-off   +16.8 so  0 so      +4.6 FF so  35        0    130,630 placed  19,700 so      ``r23_e112_signoff.rst``
 ===  =======  =========  =========  ========  ========  ==========  ========  ===  ==============  =============  =============================
