@@ -15,7 +15,7 @@ BIST in the Ishigaki-CAB Memory BIST Programming Note.
 
 The figures below that depend on the layout come from run R21, the whole
 sign-off run of ``ishigaki_cab`` laid out from the present RTL, and those
-of the derivative from run R22. Each figure names its run, and figures that
+of the derivative from run R23. Each figure names its run, and figures that
 rest on the register file's typical-only view are estimates and are marked
 so.
 
@@ -364,8 +364,8 @@ so its pin positions follow the longer edges and differ from those of
 Ishigaki-CAB: Pin Order of ishigaki_cab_e112, which ``make e112_pins_doc``
 writes from the final DEF; ``make e112_check_pins`` fails when it no
 longer matches the layout. Its views are written by ``make e112_views``
-from its final layout, that of run R22 (final DEF
-``85744b16c87cea407b6a8008b21312cd``).
+from its final layout, that of run R23 (final DEF
+``da3752b8ef4dac9b1523c526a039f4dc``).
 
 The ID register reads 0x1CAB0140, which gives its 112 entries (48 +
 0x40), where ``ishigaki_cab`` reads 0x1CAB0100 (Interface Specification,
@@ -377,19 +377,19 @@ section 6). Software on the tile tells the two blocks apart by it.
 The table gives the clock arrival from the ``clk`` pin to the registers of
 the derivative at each corner, taken as in section 4.1 over its 27,173
 registers on ``clk`` in func and its 58 register-file clock pins (``make
-e112_integration_timing`` on run R22), and the sign-off command's port
+e112_integration_timing`` on run R23), and the sign-off command's port
 skew, the spread of the port registers' arrival about their mean, against
-its bar of 41.65 ps (run R22).
+its bar of 41.65 ps (run R23).
 
 ======  =================  ==================  ===================  ===============
 Corner  Mean arrival (ps)  Registers (ps)      Register files (ps)  Port skew (ps)
 ======  =================  ==================  ===================  ===============
-SS      342.1              321.2 to 414.1      309.2 to 361.5       17.4
-TT      253.7              234.9 to 298.5      231.6 to 267.5       10.9
-FF      204.0              186.3 to 241.0      185.2 to 214.6       10.0
+SS      356.3              334.6 to 404.4      336.9 to 387.0       13.3
+TT      264.8              245.1 to 294.8      249.4 to 286.7       11.4
+FF      213.5              192.8 to 235.3      200.0 to 230.7       10.8
 ======  =================  ==================  ===================  ===============
 
-The derivative's mean arrival at SS is 12.5 ps later than that of
+The derivative's mean arrival at SS is 26.7 ps later than that of
 ``ishigaki_cab`` (329.6 ps in run R21). Its die is 12% wider and taller,
 and its leaves are split at 32 pins.
 
@@ -398,53 +398,54 @@ and its leaves are split at 32 pins.
 
 The port budgets, drivers and loads are those of section 5. The table
 gives the worst hold slack by kind of path in func, as section 6 gives it
-for ``ishigaki_cab`` (run R22, ``make e112_integration_timing``).
+for ``ishigaki_cab`` (run R23, ``make e112_integration_timing``).
 
 ==============================  ==========  ==========  ==========
 Path                            SS          TT          FF
 ==============================  ==========  ==========  ==========
-input port to register          +19.8 ps    +14.6 ps    +5.7 ps
-register to register            +18.2 ps    +12.4 ps    +7.9 ps
-register to output port         +77.2 ps    +54.0 ps    +38.3 ps
-register-file input             +77.9 ps    +38.4 ps    +14.8 ps
+input port to register          +20.6 ps    +13.6 ps    +4.6 ps
+register to register            +20.8 ps    +14.7 ps    +6.7 ps
+register to output port         +85.9 ps    +59.8 ps    +44.0 ps
+register-file input             +86.9 ps    +42.6 ps    +14.5 ps
 ==============================  ==========  ==========  ==========
 
-A timing of the tile should expect about 6 ps of hold margin at the
-derivative's inputs at FF, about 1 ps more than at ``ishigaki_cab``. The worst
-input at FF is a register of the AXI W port (``axi_wdata``), and at SS and
-TT the worst hold path is a scan link. Setup at SS is +10.5 ps in func and
-bist. The reset recovery at SS is +424.1 ps for ``rst_n`` and +806.0 ps
-for ``presetn``.
+A timing of the tile should expect about 5 ps of hold margin at the
+derivative's inputs at FF, about as at ``ishigaki_cab`` (+4.3 ps, run
+R21). The worst input at FF is a register of the AXI W port
+(``axi_wdata``), and at SS and TT the worst hold path is an H2D Req input
+into a snoop search copy (``h2d_req_addr``). Setup at SS is +16.8 ps in
+func and bist. The reset recovery at SS is +409.5 ps for ``rst_n`` and
++809.1 ps for ``presetn``.
 
 9.4 Power and drop
 ------------------
 
 The sign-off command's power of the derivative uses the activity of its own
 ``workload`` run in its power window, from 4,504 to 6,170 ns, at 997 lines
-per 1,000 cycles, in func at the typical corner (run R22). The register
+per 1,000 cycles, in func at the typical corner (run R23). The register
 files' power comes from their view and the specification's 1.5 mW per
 macro, so every figure is an estimate.
 
 =======================  ==========
 Component                Power (mW)
 =======================  ==========
-Total                    160.0
+Total                    160.8
 Macros (29)              111.5
-Flip-flops               24.6
-Clock network            11.9
-Logic                    12.1
+Flip-flops               24.7
+Clock network            12.5
+Logic                    12.2
 Leakage, in the rows     3.9
 above
 =======================  ==========
 
-At 0.70 V the total draws about 229 mA on each rail of one copy. The static
+At 0.70 V the total draws about 230 mA on each rail of one copy. The static
 drop of the block's share of 1.5% per rail (section 3.2) is below.
 
 =======  ====================  ======  =======
 Rail     Block drop            Limit   Run
 =======  ====================  ======  =======
-VDD      0.82% (5.77 mV)       1.5%    R22
-VSS      0.79% (5.50 mV)       1.5%    R22
+VDD      0.62% (4.32 mV)       1.5%    R23
+VSS      0.80% (5.63 mV)       1.5%    R23
 =======  ====================  ======  =======
 
 9.5 Credit loops
