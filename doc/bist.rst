@@ -282,8 +282,9 @@ write of BIST_INJECT          takes effect at once (section 5)
 write of CONTROL              allowed; AW and AR stay stopped until the run
                               ends whatever DRAIN holds; COPY_OFF takes the
                               written value at once
-AXI AW or AR offered          not accepted until the run ends (section
-                              3.3)
+AXI AW or AR offered          AR and AW not accepted until the run ends,
+                              except the AW of W beats taken ahead of it
+                              while the run is armed (section 3.3)
 ============================  ================================================
 
 7. Test Mode

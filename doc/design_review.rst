@@ -635,8 +635,10 @@ clock-pin finding of release 1.2 that it must not repeat, are below.
        stalls H2D Data below 980 lines per 1,000 cycles.
      - low
      - The block returns an H2D Rsp or Data credit 3 cycles after the
-       message, so the link layer may take at most 5 cycles to send the
-       next message on it (integration notes, section 9). The host spends
+       message, later only while earlier credits are still being returned
+       (Interface Specification, section 9), so the link layer may take at
+       most 5 cycles to send the next message on it (integration notes,
+       section 9). The host spends
        each returned credit exactly 5 cycles after it, and the workload
        fails when a loop exceeds the buffers; with every request a read,
        a turnaround of 6 cycles gives 889 lines.

@@ -454,12 +454,13 @@ VSS      0.80% (5.63 mV)       1.5%    R23
 At one line a cycle the link layer's credit turnaround binds. Each H2D
 channel has 8 buffers, and the block returns a credit on each H2D channel
 3 cycles after the message reaches its pins, with cycles counted as in the
-Interface Specification, section 2.5. The link layer must therefore send
-the next message on a returned credit within 5 cycles of seeing the return,
-so that the loop closes in 8 cycles. With a turnaround of 6 cycles
-the testbench's workload falls to 889 lines per 1,000 cycles when every
-request is a read. The table gives the loop of each channel at one line a
-cycle.
+Interface Specification, section 2.5, and later only while earlier credits
+are still being returned, as its section 9 states. The link layer must
+therefore send the next message on a returned credit within 5 cycles of
+seeing the return, so that the loop closes in 8 cycles. With a turnaround
+of 6 cycles the testbench's workload falls to 889 lines per 1,000 cycles
+when every request is a read. The table gives the loop of each channel at
+one line a cycle, once no earlier credit is waiting to be returned.
 
 ========  ========================  =========================  =======  ============
 Channel   Block's part              Link layer's limit         Credits  Run

@@ -650,9 +650,12 @@ Half reads and half full-line writes  437                     not met
 ====================================  ======================  ===========
 
 At one line a cycle each H2D channel's 8 credits bind. The block returns an
-H2D Rsp or H2D Data credit 3 cycles after the message is at its pins, so
-the link layer must send the next message on a returned credit within 5
-cycles of the return. The testbench's ``workload`` run measures 1,000
-lines per 1,000 cycles at the bound on the derivative with half reads and
-half full-line writes, and at least 999 for each mix of the table above.
+H2D Rsp or H2D Data credit 3 cycles after the message is at its pins, or,
+while earlier credits are still being returned (after reset, the 8 initial
+ones), in the next cycle free of them, since one credit is returned a
+cycle. The link layer must send the next message on a returned credit
+within 5 cycles of the return. The testbench's ``workload`` run measures
+1,000 lines per 1,000 cycles at the bound on the derivative with half reads
+and half full-line writes, and at least 999 for each mix of the table
+above.
 The Ishigaki-CAB Design Plan, section 11, gives the derivation.

@@ -727,11 +727,12 @@ this machine, so 112 entries fit one level, while 128 entries, at about
 Each H2D channel has 8 buffers, so at one message a cycle the credit loop
 through the block and the link layer must close within 8 cycles. The
 block returns an H2D Rsp or H2D Data credit 3 cycles after the message
-reaches its pins, counted as the Ishigaki-CAB Interface Specification
-counts cycles (section 2.5): the port register takes the message at the
-edge that samples it, the next edge counts its buffer free, the one after
-registers the credit return, and the link layer samples the return at the
-third edge.
+reaches its pins, later only while earlier credits are still being
+returned, as the Ishigaki-CAB Interface Specification, section 9, states.
+The 3 cycles are counted as that document counts cycles (section 2.5): the
+port register takes the message at the edge that samples it, the next edge
+counts its buffer free, the one after registers the credit return, and the
+link layer samples the return at the third edge.
 The link layer may therefore take at most 5 cycles from seeing a credit
 return to sending the next message on that credit. The integration notes
 state this limit, and the testbench's host spends each returned credit
